@@ -55,6 +55,15 @@ placement. Hold, overflow and DRC columns stay empty until routing.
      - 0
      - 0
      - 9,465 die
+   * - :doc:`lane_regrid`
+     - rvu_lane
+     - GDS, whole sign-off, PASS
+     - +6.7
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 9,465 die
    * - :doc:`placement`
      - rvu_top
      - placement
@@ -72,4 +81,5 @@ placement. Hold, overflow and DRC columns stay empty until routing.
    placement
    grid_ir
    lane_signoff
+   lane_regrid
    rtl_freeze

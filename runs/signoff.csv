@@ -5,15 +5,15 @@ rvu_lane,bench_packets_in_window,3422
 rvu_lane,bench_packets_per_cycle,1
 rvu_lane,bench_window_end_ns,8232.5
 rvu_lane,bench_window_start_ns,2232.5
-rvu_lane,cell_area_um2,1753.67
+rvu_lane,cell_area_um2,1733.8
 rvu_lane,core_area_um2,9025.22
 rvu_lane,die_area_um2,9465.07
 rvu_lane,excepted_endpoints,0
 rvu_lane,exceptions,2
-rvu_lane,hold_slack_ns,0.002207
+rvu_lane,hold_slack_ns,0.009948
 rvu_lane,period_ns,1
-rvu_lane,power_mw,58.1842
-rvu_lane,setup_slack_ns,0.001027
+rvu_lane,power_mw,57.7025
+rvu_lane,setup_slack_ns,0.006746
 rvu_lane,synth_cells,10782
 rvu_lane,timed_endpoints,7696
-rvu_lane,wire_length_um,145117
+rvu_lane,wire_length_um,143856
