@@ -75,9 +75,10 @@ proc branch_arrivals {} {
         dict lappend times $pin [expr {$time + [dict get $partition_insertion $master]}]
         continue
       }
-      if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
-        continue
-      }
+      # A memory macro counts as a register behind its gate. Left out, the
+      # segment table and the clamp counts stayed on the tree builder's macro
+      # tree, clocked with the partitions' pins some 250 ps before the top's
+      # registers, and their read data took most of 2,035 hold buffers.
       set net [get_nets -of_objects $pin]
       for {set depth 0} {$depth < 20} {incr depth} {
         set driver [get_pins -quiet -of_objects $net -filter "direction == output"]

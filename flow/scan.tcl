@@ -77,10 +77,15 @@ proc centre {name} {
 
 # Order flops along a serpentine of columns from one x towards another
 proc serpentine {names from to} {
-  if {![llength $names]} {
+  return [serpentine_points [lmap name $names {list $name {*}[centre $name]}] $from $to]
+}
+
+# Order keyed points, each {key x y}, along such a serpentine
+proc serpentine_points {points from to} {
+  if {![llength $points]} {
     return {}
   }
-  set points [lmap name $names {list $name {*}[centre $name]}]
+  set names [lmap point $points {lindex $point 0}]
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
   set width [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], 1.0)}]
@@ -173,17 +178,65 @@ while {$given < [llength $own_bits]} {
   incr given
 }
 
+# Order a domain's flops gate by gate
+# Each clock gate's flops follow one another, and the gates follow a
+# serpentine of their centres from the scan inputs' side. Chains cut by
+# height at the top ran from gate to gate at almost every link, and the
+# derates on the tree that two gates' flops don't share then failed hold at
+# 950 scan inputs, which took 1,800 of the top's 2,087 hold buffers.
+proc by_gate {names from to} {
+  set groups [dict create]
+  foreach name $names {
+    dict lappend groups [[[$::block findInst $name] findITerm CLK] getNet] $name
+  }
+  set points {}
+  dict for {net members} $groups {
+    set xs [lmap name $members {lindex [centre $name] 0}]
+    set ys [lmap name $members {lindex [centre $name] 1}]
+    lappend points [list $net [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  }
+  set order {}
+  set forward 1
+  foreach net [serpentine_points $points $from $to] {
+    set members [dict get $groups $net]
+    set xs [lmap name $members {lindex [centre $name] 0}]
+    set low [tcl::mathfunc::min {*}$xs]
+    set high [tcl::mathfunc::max {*}$xs]
+    lappend order {*}[expr {$forward ? [serpentine $members $low $high] : [serpentine $members $high $low]}]
+    set forward [expr {!$forward}]
+  }
+  puts "[llength $names] flops under [dict size $groups] clock nets"
+  return $order
+}
+
 # Cut each domain into bands of equal flop counts, lowest first
+# With scan_by_gate the bands are runs of the gate by gate order instead.
+if {![info exists scan_by_gate]} {
+  set scan_by_gate 0
+}
 set chains {}
 set next 0
 dict for {clock names} $domains {
   set count [dict get $shares $clock]
+  if {$scan_by_gate} {
+    lassign [port_position "scan_in\[[lindex $own_bits $next]\]"] from
+    set xs [lmap name $names {lindex [centre $name] 0}]
+    set to [expr {abs($from - [tcl::mathfunc::min {*}$xs]) < abs($from - [tcl::mathfunc::max {*}$xs]) ? [tcl::mathfunc::max {*}$xs] : [tcl::mathfunc::min {*}$xs]}]
+    set order [by_gate $names $from $to]
+    for {set index 0} {$index < $count} {incr index} {
+      set first [expr {$index * [llength $order] / $count}]
+      set last [expr {($index + 1) * [llength $order] / $count - 1}]
+      lappend chains [list [lindex $own_bits $next] $clock [lrange $order $first $last] ordered]
+      incr next
+    }
+    continue
+  }
   set by_height [lsort -real -index 1 [lmap name $names {list $name [lindex [centre $name] 1]}]]
   for {set index 0} {$index < $count} {incr index} {
     set first [expr {$index * [llength $names] / $count}]
     set last [expr {($index + 1) * [llength $names] / $count - 1}]
     set band [lmap entry [lrange $by_height $first $last] {lindex $entry 0}]
-    lappend chains [list [lindex $own_bits $next] $clock $band]
+    lappend chains [list [lindex $own_bits $next] $clock $band banded]
     incr next
   }
 }
@@ -193,7 +246,11 @@ dict for {clock names} $domains {
 # of its band and back along the upper half.
 set ordered {}
 foreach chain $chains {
-  lassign $chain bit clock band
+  lassign $chain bit clock band kind
+  if {$kind eq "ordered"} {
+    lappend ordered [list $bit $clock $band]
+    continue
+  }
   lassign [port_position "scan_in\[$bit\]"] in_x
   lassign [port_position "scan_out\[$bit\]"] out_x
   set xs [lmap name $band {lindex [centre $name] 0}]

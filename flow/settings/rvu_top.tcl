@@ -7,7 +7,10 @@ set delay_target 600
 
 # Floorplan
 set core_margin 1.08
-set bay_width 35.0
+# The bay is wider than the plan's 35 um: at 35 the logic beside the segment
+# table filled its rows once the hold buffers came, and neither global nor
+# detailed routing closed at the table's south-east corner.
+set bay_width 45.0
 set spine_height 30.0
 set partition_channel 5.0
 set macro_halo 1.08
@@ -28,8 +31,10 @@ set mesh_width 2.0
 
 # Routing
 set max_routing_layer M7
-set routing_adjustment 0.20
-set route_iterations 30
+# The ingress bus crosses the segment table from its pins and drops into the
+# logic beside it, and at 0.20 the detailed router left 1,700 markers there.
+set routing_adjustment 0.25
+set route_iterations 20
 
 # Placement
 set place_density 0.60
@@ -37,6 +42,8 @@ set place_density 0.60
 # Scan
 # The first stage of each synchronizer stays a plain flop.
 set synchronizer_first_stage {*u_*_sync.first_stage_reg}
+# Chains run gate by gate, so that few links join flops of two clock gates
+set scan_by_gate 1
 
 # Clock tree and repair
 set clock_layer M5
@@ -44,6 +51,9 @@ set clock_layers M4-$max_routing_layer
 set signal_layers M2-$max_routing_layer
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
+# The two buffers at the clock pin are of a kind that the tree builder does
+# not use, since it leaves alone a net that already holds one of its own.
+set trunk_buffer BUFx12_ASAP7_75t_L
 set delayed_clocks {hclk clk}
 set delay_buffer BUFx4f_ASAP7_75t_L
 set delay_step 16
