@@ -27,7 +27,7 @@ define stage
 	@tail -1 build/$(1)/logs/$(2).log
 endef
 
-.PHONY: all place lane top signoff clean
+.PHONY: all place lane top signoff own top-sources clean
 .PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-scan lane-cts lane-route lane-eco lane-final lane-gds
 .PHONY: lane-abstract lane-image lane-sdc lane-timing
 .PHONY: top-synth top-floorplan top-pdn top-place top-scan top-cts top-route top-eco top-final top-gds
@@ -175,7 +175,36 @@ signoff:
 	  $(SIGNOFF) run signoff/$$level.toml 2>&1 | tee build/logs/signoff_$$level.log; \
 	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	done; \
+	$(MAKE) own || status=1; \
 	exit $$status
+
+# The project's own checks of the targets that the command leaves out, on the
+# final netlists, parasitics and databases; each log ends with PASS or FAIL
+# (doc/signoff_scripts.rst), and the target fails if any script does.
+FINAL_NETLISTS := --lane $(LANE)/final.v --top $(TOP)/final.v
+OWN_CHECKS := bump_sources clock_gates slvt reset_unknowns memory_enables power ir scan flat
+own:
+	@mkdir -p build/logs
+	@status=0; \
+	check() { \
+	  name=$$1; shift; echo "own: $$name"; \
+	  "$$@" > build/logs/own_$$name.log 2>&1 || status=1; \
+	  tail -1 build/logs/own_$$name.log; \
+	}; \
+	check bump_sources python3 scripts/bump_sources.py; \
+	check clock_gates python3 scripts/clock_gate_share.py $(FINAL_NETLISTS); \
+	check slvt python3 scripts/slvt_share.py $(FINAL_NETLISTS); \
+	check reset_unknowns scripts/icarus_harness.sh reset_unknowns; \
+	check memory_enables scripts/icarus_harness.sh memory_enables; \
+	check power python3 scripts/power_loads.py $(FINAL_NETLISTS) --spef-top $(TOP)/final.spef --spef-lane $(LANE)/final.spef; \
+	check ir python3 scripts/ir_map.py --top-odb $(TOP)/final.odb --lane-odb $(LANE)/final.odb; \
+	check scan python3 scripts/scan_shift.py $(FINAL_NETLISTS); \
+	check flat scripts/flat_timing.sh; \
+	exit $$status
+
+# The bump points that sign-off feeds the top's grid at, against the grid's
+top-sources: $(TOP)/pdn.odb
+	python3 scripts/bump_sources.py
 
 clean:
 	rm -rf $(LANE) $(TOP)

@@ -151,8 +151,16 @@ colour of its drop, from blue for none to red for the larger of the limit and
 the worst drop, with the limit marked in white on the bar below. White squares
 mark VDD bumps and black ones VSS bumps.
 
-The solver spreads a partition's current evenly over its supply pins, so the
-top's run does not see the macro strips inside the partitions. Before clock
+The solver ties a partition's supply pins together, as if its own grid were
+ideal, and draws its current from their centres, so that run of the top does
+not see the macro strips inside the partitions. A second run of the top, the
+``landings`` line of the table, takes the partitions off the grid and draws
+their current at the landings instead: every M6 to M7 via array of the top
+that stands on a partition's supply pin, listed in
+``build/scripts/ir/rvu_top/landings.txt``. Each landing carries the instances of
+the partition's own run that lie nearest to it, the macros cut into pieces of
+about 1 um, so that the current of a macro strip loads the grid above it. The
+``landings`` run is judged against the top's share, like the first. Before clock
 tree synthesis each clock gate drives its whole gated net, which puts the
 clock's switching current on one cell, and the partition's worst drop then
 lies at a clock gate.
