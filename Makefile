@@ -189,7 +189,7 @@ own:
 	check() { \
 	  name=$$1; shift; echo "own: $$name"; \
 	  "$$@" > build/logs/own_$$name.log 2>&1 || status=1; \
-	  tail -1 build/logs/own_$$name.log; \
+	  grep -E '^(PASS|FAIL)' build/logs/own_$$name.log | tail -1 || tail -1 build/logs/own_$$name.log; \
 	}; \
 	check bump_sources python3 scripts/bump_sources.py; \
 	check clock_gates python3 scripts/clock_gate_share.py $(FINAL_NETLISTS); \

@@ -25,7 +25,7 @@ Placement and pins
      - M5
      - ``ahb_*``, ``hclk``, ``hresetn``, ``scan_*``
 
-The die is about 315 x 171 um. Signals route up to M7 inside the block, and
+The die is 325.03 x 171.45 um. Signals route up to M7 inside the block, and
 M8 and M9 carry power over its whole area. Keep your own routing off M8 and M9
 over the block.
 

@@ -218,8 +218,8 @@ between partitions are 5 um.
 
 The partition outline is fixed by 53% utilization of its cells with scan
 flops and its macros, which gives 136.40 x 69.39 um. The top's die follows
-from two partitions side by side with a 5 um channel, the 35 um west bay and
-the 30 um spine, which gives 315 x 171 um.
+from two partitions side by side with a 5 um channel, the 45 um west bay and
+the 30 um spine, which gives 325 x 171 um.
 
 Routing and power
 ~~~~~~~~~~~~~~~~~

@@ -12,7 +12,12 @@ Outline
 53% utilization of the partition's cells with scan flops (1,412 um2) and its
 twelve macros (3,371 um2) at 2:1 gives a core of 134.24 x 67.23 um and a die
 of 136.40 x 69.39 um. Two partitions side by side with a 5 um channel, the
-35 um west bay and the 30 um spine give the top a die of 315.04 x 171.45 um.
+west bay and the 30 um spine give the top's die. With the planned 35 um bay
+that was 315.04 x 171.45 um. The bay was widened to 45 um after the top's
+first routing, where the logic beside the segment table filled its rows and
+neither global nor detailed routing closed there (run record "Top level to
+GDS"), so the die is 325.03 x 171.45 um. The partition's outline is
+unchanged.
 
 Known reasons for the next change
 ---------------------------------

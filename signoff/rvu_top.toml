@@ -456,6 +456,38 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
 
+# Inputs that the AHB-Lite slave never reads
+[[allow]]
+what = "unread_input"
+names = ["ahb_addr[0]", "ahb_addr[1]", "ahb_trans[0]"]
+reason = "every transfer is a word, so the byte bits of the address are ignored, and NONSEQ and SEQ are served alike"
+
+# Crossings of the AHB bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["answer_toggle_reg", "request_toggle_reg"]
+reason = "the request and answer toggles of the bridge's handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+reason = "the core reset pin is asynchronous and enters a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset_reg", "fabric_running_reg"]
+reason = "each domain's reset state enters a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_full_reg", "request_write_reg", "request_data[*]_reg", "request_word[*]_reg"]
+reason = "the fabric's holding register is captured in the core domain when the synchronized request toggle shows a new request, and holds until the answer toggle returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["answer_data[*]_reg"]
+reason = "the core's answer is read in the fabric domain when the synchronized answer toggle returns, and holds until the next request"
+
 [[coverage.exclude]]
 module = "rvu_bridge_core"
 text = ["default: begin"]
