@@ -27,12 +27,13 @@ foreach iterm [[$clock_pin getNet] getITerms] {
 }
 
 # Build the tree for the slow corner
-# Sink clustering is left off, since its extra level of leaf buffers cost
-# about 40 ps of insertion delay here.
+# In the partition, sink clustering is left off, since its extra level of leaf
+# buffers cost about 40 ps of insertion delay there.
 clock_tree_synthesis \
   -buf_list $clock_buffers \
   -root_buf $clock_root_buffer \
-  -repair_clock_nets
+  -repair_clock_nets \
+  {*}$cts_options
 
 # Legalize the tree's buffers
 detailed_placement
@@ -79,7 +80,10 @@ proc branch_arrivals {} {
       # segment table and the clamp counts stayed on the tree builder's macro
       # tree, clocked with the partitions' pins some 250 ps before the top's
       # registers, and their read data took most of 2,035 hold buffers.
-      set net [get_nets -of_objects $pin]
+      # A register that no gate clocks counts with the others of its leaf net
+      set leaf [get_nets -of_objects $pin]
+      set net $leaf
+      set gated 0
       for {set depth 0} {$depth < 20} {incr depth} {
         set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
         if {![llength $driver]} {
@@ -88,9 +92,15 @@ proc branch_arrivals {} {
         set gate [get_cells -of_objects $driver]
         if {[string match ICG* [get_property $gate ref_name]]} {
           dict lappend times [get_pins -of_objects $gate -filter "name == CLK"] $time
+          set gated 1
           break
         }
         set net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == input"]]
+      }
+      if {!$gated} {
+        set key [get_full_name $leaf]
+        dict lappend times $key $time
+        dict lappend ::ungated_pins $key $pin
       }
     }
   }
@@ -111,13 +121,15 @@ foreach name $black_boxes {
 set balanced 0
 if {$balance_branches} {
   for {set pass 0} {$pass < 3} {incr pass} {
+    set ::ungated_pins {}
     set arrivals [branch_arrivals]
     set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
     set added 0
     dict for {pin time} $arrivals {
       set count [expr {round(($latest - $time) / $delay_step)}]
       for {set index 0} {$index < $count} {incr index} {
-        insert_buffer -buffer_cell $delay_buffer -load_pins [list $pin] -buffer_name clock_balance_$balanced
+        set loads [expr {[dict exists $::ungated_pins $pin] ? [dict get $::ungated_pins $pin] : [list $pin]}]
+        insert_buffer -buffer_cell $delay_buffer -load_pins $loads -buffer_name clock_balance_$balanced
         incr added
         incr balanced
       }

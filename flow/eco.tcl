@@ -7,6 +7,7 @@ read_spef -corner FF $build_dir/route.spef
 set ::clock_tree_built 1
 read_sdc flow/sdc/${level}_func.sdc
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 report_timing_summary $report_dir/eco_start.txt
 
 # Count the cells and their SLVT share
@@ -64,6 +65,136 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
   if {$swapped == $before} {
     break
   }
+}
+
+# Buffer the last slew and hold misses and route their nets again
+# The extracted wires can open a miss that global routing's estimate did not
+# show, and the shift mode's paths between the two clocks get their hold
+# repair only here. Every placed cell is locked and kept from resizing, so
+# that only new buffers go in and move, and the nets on their pins lose their
+# wires before the incremental routes.
+proc hold_misses {} {
+  return [llength [find_timing_paths -path_delay min -scenes FF -slack_max $::eco_hold_margin \
+    -group_path_count 1000 -endpoint_path_count 1]]
+}
+# Time hold between the clocks as the shift mode does
+# In shift mode both clock ports carry the shift clock. OpenSTA can't read a
+# second SDC with reference pins in one session, so the functional
+# constraints stay and the false hold paths between the clocks are lifted
+# while the misses are counted and repaired.
+proc cross_clock_hold {timed} {
+  set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+  foreach from $clocks {
+    foreach to $clocks {
+      if {$from eq $to} {
+        continue
+      }
+      if {$timed} {
+        unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+      } else {
+        set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+      }
+    }
+  }
+}
+set func_misses [hold_misses]
+cross_clock_hold 1
+set shift_misses [expr {[hold_misses] - $func_misses}]
+cross_clock_hold 0
+set slew_misses [sta::max_slew_violation_count]
+puts "within $eco_hold_margin ps of a hold miss at FF: $func_misses endpoints, $shift_misses more between the clocks; $slew_misses slew misses"
+if {$func_misses || $shift_misses || $slew_misses} {
+  set_routing_layers -clock $clock_layers -signal $signal_layers
+  set_global_routing_layer_adjustment $signal_layers $routing_adjustment
+  set existing [dict create]
+  set locked {}
+  foreach inst [$block getInsts] {
+    dict set existing [$inst getName] [[$inst getMaster] getName]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_route -start_incremental
+
+  # Repeat the nets whose extracted slew passes the limit
+  # repair_design times new wires by wire load models here, and saw none of
+  # these long nets. Each gets a buffer halfway to its farthest load.
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set slew_report [sta::redirect_string_end]
+  set repeated {}
+  foreach line [split $slew_report "\n"] {
+    if {![regexp {^\s*(\S+/\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    set net_name [get_full_name $net]
+    if {$net_name in $repeated} {
+      continue
+    }
+    lappend repeated $net_name
+    set db_net [sta::sta_to_db_net $net]
+    set driver [lindex [lmap iterm [$db_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set far_x $driver_x
+    set far_y $driver_y
+    set far 0
+    foreach iterm [$db_net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {[$iterm isInputSignal] && $distance > $far} {
+        set far $distance
+        set far_x $x
+        set far_y $y
+      }
+    }
+    insert_buffer -buffer_cell $repeater_buffer -net $net_name -buffer_name slew_repeater \
+      -location [list [expr {($driver_x + $far_x) / 2.0 / $dbu}] [expr {($driver_y + $far_y) / 2.0 / $dbu}]]
+  }
+  puts "repeated [llength $repeated] nets over the slew limit: [join $repeated {, }]"
+  repair_design -slew_margin $eco_slew_margin
+  cross_clock_hold 1
+  repair_timing -hold -hold_margin $eco_hold_margin
+  cross_clock_hold 0
+
+  # Free the new and resized cells, legalize them, and unroute their nets
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $existing $name] || [dict get $existing $name] ne [[$inst getMaster] getName]} {
+      $inst setPlacementStatus PLACED
+      lappend changed $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set rerouted {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [lsearch -exact $rerouted [$net getName]] < 0} {
+        lappend rerouted [$net getName]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  global_connect
+  global_route -end_incremental
+  puts "repair on the routed layout: [llength $changed] new or resized cells, [llength $rerouted] nets routed again"
+  set violations $report_dir/eco_route_drc.rpt
+  detailed_route -output_drc $violations -droute_end_iter $route_iterations -verbose 1
+  set markers 0
+  if {[file exists $violations]} {
+    set stream [open $violations]
+    set markers [regexp -all -line {^violation type} [read $stream]]
+    close $stream
+  }
+  puts "router violations after the repair: $markers"
 }
 
 write_db $build_dir/eco.odb

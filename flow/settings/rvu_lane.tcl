@@ -41,6 +41,7 @@ set clock_layers M4-$max_routing_layer
 set signal_layers M2-$max_routing_layer
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
+set cts_options {}
 set delayed_clocks {}
 set delay_buffer BUFx4f_ASAP7_75t_L
 set delay_step 16
@@ -55,6 +56,9 @@ set cap_margin 30
 # Timing repair on the routed layout
 set eco_rounds 10
 set eco_paths 200
+set eco_hold_margin 5
+set eco_slew_margin 10
+set repeater_buffer BUFx6f_ASAP7_75t_R
 set slvt_limit 30.0
 
 # Reported paths

@@ -51,9 +51,9 @@ set clock_layers M4-$max_routing_layer
 set signal_layers M2-$max_routing_layer
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
-# The two buffers at the clock pin are of a kind that the tree builder does
-# not use, since it leaves alone a net that already holds one of its own.
-set trunk_buffer BUFx12_ASAP7_75t_L
+# Sinks are clustered at the top: without it, leaf nets reached 94 um and the
+# result registers beside the east pins saw 106 ps of clock slew at TT.
+set cts_options {-sink_clustering_enable -sink_clustering_max_diameter 40}
 set delayed_clocks {hclk clk}
 set delay_buffer BUFx4f_ASAP7_75t_L
 set delay_step 16
@@ -68,6 +68,9 @@ set cap_margin 30
 # Timing repair on the routed layout
 set eco_rounds 10
 set eco_paths 200
+set eco_hold_margin 5
+set eco_slew_margin 10
+set repeater_buffer BUFx6f_ASAP7_75t_R
 set slvt_limit 30.0
 
 # Reported paths
