@@ -77,26 +77,6 @@ proc hold_misses {} {
   return [llength [find_timing_paths -path_delay min -scenes FF -slack_max $::eco_hold_margin \
     -group_path_count 1000 -endpoint_path_count 1]]
 }
-# Time hold between the clocks as the shift mode does
-# In shift mode both clock ports carry the shift clock. OpenSTA can't read a
-# second SDC with reference pins in one session, so the functional
-# constraints stay and the false hold paths between the clocks are lifted
-# while the misses are counted and repaired.
-proc cross_clock_hold {timed} {
-  set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
-  foreach from $clocks {
-    foreach to $clocks {
-      if {$from eq $to} {
-        continue
-      }
-      if {$timed} {
-        unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
-      } else {
-        set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
-      }
-    }
-  }
-}
 set func_misses [hold_misses]
 cross_clock_hold 1
 set shift_misses [expr {[hold_misses] - $func_misses}]
@@ -186,8 +166,36 @@ if {$func_misses || $shift_misses || $slew_misses} {
   global_connect
   global_route -end_incremental
   puts "repair on the routed layout: [llength $changed] new or resized cells, [llength $rerouted] nets routed again"
+  # Route, and once more with the neighbours' nets unrouted too
+  # The router can stop with DRT-1231 at a pin beside a new cell that it had
+  # reached before. The second pass unroutes every net of the cells within
+  # 2 um of a new or resized cell.
   set violations $report_dir/eco_route_drc.rpt
-  detailed_route -output_drc $violations -droute_end_iter $route_iterations -verbose 1
+  if {[catch {detailed_route -output_drc $violations -droute_end_iter $route_iterations -verbose 1} message]} {
+    puts "detailed routing stopped: $message"
+    set near [ord::microns_to_dbu 2.0]
+    foreach inst $changed {
+      set box [$inst getBBox]
+      foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < [$box xMin] - $near || [$other_box xMin] > [$box xMax] + $near ||
+            [$other_box yMax] < [$box yMin] - $near || [$other_box yMin] > [$box yMax] + $near} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            lappend rerouted [$net getName]
+          }
+        }
+      }
+    }
+    puts "routing again with [llength [lsort -unique $rerouted]] nets unrouted"
+    global_route -start_incremental
+    global_route -end_incremental
+    detailed_route -output_drc $violations -droute_end_iter $route_iterations -verbose 1
+  }
   set markers 0
   if {[file exists $violations]} {
     set stream [open $violations]

@@ -33,9 +33,12 @@ detailed_placement
 global_route -end_incremental
 
 # Repair setup, then hold with a margin, at both corners
+# Hold is repaired between the clocks too, as the shift mode times it.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+cross_clock_hold 1
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $hold_buffer_percent
+cross_clock_hold 0
 file delete -force $congestion
 global_route -start_incremental
 detailed_placement

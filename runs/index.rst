@@ -82,4 +82,6 @@ placement. Hold, overflow and DRC columns stay empty until routing.
    grid_ir
    lane_signoff
    lane_regrid
+   top_route
+   flat_timing
    rtl_freeze

@@ -158,3 +158,24 @@ proc report_clock_arrivals {file} {
   }
   close $stream
 }
+
+# Time hold between the clocks as the shift mode does
+# In shift mode both clock ports carry the shift clock. OpenSTA can't read a
+# second SDC with reference pins in one session, so the functional
+# constraints stay and the false hold paths between the clocks are lifted
+# while the misses are counted and repaired.
+proc cross_clock_hold {timed} {
+  set clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]
+  foreach from $clocks {
+    foreach to $clocks {
+      if {$from eq $to} {
+        continue
+      }
+      if {$timed} {
+        unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+      } else {
+        set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+      }
+    }
+  }
+}
