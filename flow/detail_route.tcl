@@ -9,13 +9,7 @@ detailed_route \
   -output_drc $violations \
   -droute_end_iter $route_iterations \
   -verbose 1
-set markers 0
-if {[file exists $violations]} {
-  set stream [open $violations]
-  set markers [regexp -all -line {^violation type} [read $stream]]
-  close $stream
-}
-puts "router violations: $markers"
+puts "router violations: [router_markers $violations]"
 
 check_antennas -report_file $report_dir/antennas_route.txt
 write_db $build_dir/route.odb

@@ -83,7 +83,10 @@ set shift_misses [expr {[hold_misses] - $func_misses}]
 cross_clock_hold 0
 set slew_misses [sta::max_slew_violation_count]
 puts "within $eco_hold_margin ps of a hold miss at FF: $func_misses endpoints, $shift_misses more between the clocks; $slew_misses slew misses"
-if {$func_misses || $shift_misses || $slew_misses} {
+if {!$eco_repair && ($func_misses || $shift_misses || $slew_misses)} {
+  puts "the repair on the routed layout is off for $level, so these stay"
+}
+if {$eco_repair && ($func_misses || $shift_misses || $slew_misses)} {
   set_routing_layers -clock $clock_layers -signal $signal_layers
   set_global_routing_layer_adjustment $signal_layers $routing_adjustment
   set existing [dict create]
@@ -147,6 +150,10 @@ if {$func_misses || $shift_misses || $slew_misses} {
       lappend changed $inst
     }
   }
+  # Keep two sites free on either side of each new or resized cell
+  # Abutted to a locked flop, a new buffer left the flop's pin with no access
+  # point (DRT-1231).
+  set_placement_padding -instances [get_cells [lmap inst $changed {$inst getName}]] -left 2 -right 2
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -196,13 +203,7 @@ if {$func_misses || $shift_misses || $slew_misses} {
     global_route -end_incremental
     detailed_route -output_drc $violations -droute_end_iter $route_iterations -verbose 1
   }
-  set markers 0
-  if {[file exists $violations]} {
-    set stream [open $violations]
-    set markers [regexp -all -line {^violation type} [read $stream]]
-    close $stream
-  }
-  puts "router violations after the repair: $markers"
+  puts "router violations after the repair: [router_markers $violations]"
 }
 
 write_db $build_dir/eco.odb

@@ -73,6 +73,33 @@ placement. Hold, overflow and DRC columns stay empty until routing.
      -
      -
      - 53,918 die
+   * - :doc:`top_route`
+     - rvu_top
+     - detailed route (bay 35 um), stopped
+     - +27.4
+     - 0
+     - +8.3
+     - 0
+     - 1,686
+     - 53,918 die
+   * - :doc:`top_route`
+     - rvu_top
+     - GDS, whole sign-off, FAIL
+     - +28.4
+     - 0
+     - -26.4
+     - 0
+     - 0
+     - 55,726 die
+   * - :doc:`top_route`
+     - rvu_top
+     - GDS, whole sign-off, OPEN
+     - +34.8
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 55,726 die
 
 .. toctree::
    :maxdepth: 1

@@ -149,3 +149,83 @@ parasitics: the scan shift simulation passed every chain of both levels (24
 chains at the top, the longest 351 flops), and the power at three loads read
 idle 2.9% and a quarter 28.1% of full load at TT. Flat timing failed, which
 :doc:`flat_timing` describes.
+
+Second routing
+--------------
+
+The tree was built again with sink clustering and with the registers that no
+gate clocks balanced leaf by leaf. The registers' arrival at SS then spread
+from 534.9 to 611.3 ps around a mean of 548.6 ps (491.3 to 558.6 before). The
+tree and global routing put in 1,418 and 1,127 hold buffers, global routing
+now repairing hold between the clocks as well. Global routing closed with no
+overflow, +14.0 ps of setup at SS and +11.1 ps of hold at FF, and detailed
+routing ended with no marker after 21 min 32 s (5,125, 734, 490, 6 and 0
+markers). On the extracted wires the flow read +34.8 ps of setup at SS and
++7.5 ps of hold at FF, with no hold miss between the clocks and five nets over
+the slew limit.
+
+The routed repair put a repeater on each of those five nets. Its detailed
+route stopped twice with DRT-1231, at ``req_operand[158]_reg/SE`` on the
+first top and at ``u_translate.g_lane[3].index[3]_reg/D`` here. The second
+try, with the nets of the cells around each repeater unrouted, began to route
+the whole top again from its first iteration and was stopped. The repair is therefore off at the
+top (``eco_repair`` in ``flow/settings/rvu_top.tcl``), and the routed database
+goes to GDS as detailed routing left it. The next try keeps two sites free on
+either side of each new cell, which the stage now does.
+
+The layout picture is ``runs/images/rvu_top_final.png``.
+
+Whole sign-off
+--------------
+
+With the two rows of ``signoff/pending`` for the failures that remained, the
+whole sign-off of ``signoff/rvu_top.toml`` ran with ``--record`` (16 min with
+seven jobs) and ended:
+
+.. code-block:: text
+
+   SIGNOFF OPEN rvu_top (not signed off): 27 passed; open: clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - First routed top
+     - Second routing
+   * - Setup slack, SS
+     - +28.4 ps
+     - +34.8 ps
+   * - Hold slack, FF, func / shift
+     - -2.0 ps / -26.4 ps
+     - +7.5 ps / +7.5 ps
+   * - IR drop VDD / VSS
+     - 1.14% / 1.17%
+     - 1.14% / 1.36%
+   * - Clock slew at TT (limit 60 ps)
+     - 106.5 ps, 20 pins
+     - 196.3 ps, 32 pins
+   * - Port skew (limit 50 ps)
+     - 80 ps at SS, 17 registers
+     - 51.8 ps at FF, 2 registers
+   * - Data slew at SS (limit 0.32 ns)
+     - 0.335 ns, 4 pins
+     - 0.332 ns, 5 pins
+   * - Cell area
+     - 2,279.6 um2
+     - 2,293.7 um2
+   * - Power, workload, TT
+     - 257.8 mW
+     - 257.7 mW
+
+The shift mode's constraints now bound ``rst_n`` as the functional ones do
+(a maximum delay and no hold check), since the hold repair between the clocks
+left its two synchronizer inputs as the only shift-mode hold misses (-67.8 ps
+at SS).
+
+The clock slew got worse with sink clustering. Some result registers, such as
+``res_data[65]_reg``, are placed in the middle of the spine at x = 128 um, and
+the clustered tree gives them a leaf buffer at x = 279 um, 153 um away. Both
+open items lie with the result registers and the long nets of the spine, so
+the next pass places the result registers beside their pins and repeats the
+spine's nets before routing.

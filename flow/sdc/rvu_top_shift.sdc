@@ -39,6 +39,14 @@ set_output_delay {*}$core -min 0 $core_outputs
 set_output_delay {*}$fabric -max 5000 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
 
+# Core reset
+# rst_n is asynchronous and enters a two-flop synchronizer in each domain. As
+# in functional mode it is bounded and gets no hold check, here within the
+# shift period that its input delay and its path share. The tester holds it
+# during the shift.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
 # Shift mode holds scan enable high on every chain
 # It is set after the mean arrival is measured, since OpenSTA passes no clock
 # edge through a gate whose test enable is held at 1 and would then find no

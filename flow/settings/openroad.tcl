@@ -159,6 +159,17 @@ proc report_clock_arrivals {file} {
   close $stream
 }
 
+# Count the markers in the router's report
+proc router_markers {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set stream [open $file]
+  set markers [regexp -all -line {^violation type} [read $stream]]
+  close $stream
+  return $markers
+}
+
 # Time hold between the clocks as the shift mode does
 # In shift mode both clock ports carry the shift clock. OpenSTA can't read a
 # second SDC with reference pins in one session, so the functional

@@ -56,6 +56,7 @@ set cap_margin 30
 # Timing repair on the routed layout
 set eco_rounds 10
 set eco_paths 200
+set eco_repair 1
 set eco_hold_margin 5
 set eco_slew_margin 10
 set repeater_buffer BUFx6f_ASAP7_75t_R
