@@ -64,3 +64,37 @@ run from the west bay to the east end of the spine. The run was stopped
 there, and the change is not in the flow. Driving the partitions' inputs
 within a known edge, with repeaters on the spine for the far partitions,
 stays open.
+
+Signed-off top
+--------------
+
+On the database of the top's whole sign-off (:doc:`top_route`), run by
+``make own``:
+
+.. code-block:: text
+
+   level     mode   corner  setup WNS  setup TNS   hold WNS   hold TNS
+   rvu_lane  func   SS            6.7        0.0       38.2        0.0
+   rvu_lane  func   FF          207.7        0.0        9.9        0.0
+   rvu_lane  shift  SS         4222.9        0.0       38.2        0.0
+   rvu_lane  shift  FF         4570.9        0.0        9.9        0.0
+   rvu_top   func   SS          -23.1      -24.8       20.6        0.0
+   rvu_top   func   FF          169.3        0.0       -0.8       -1.9
+   rvu_top   shift  SS         3973.0        0.0       -2.4       -2.4
+   rvu_top   shift  FF         4456.1        0.0       -0.8       -1.9
+   FAIL flat timing: setup WNS -23.1 ps in func SS; hold WNS -0.8 ps in func FF; hold WNS -2.4 ps in shift SS; hold WNS -0.8 ps in shift FF
+
+Two paths into ``u_lane2`` miss setup, by 23.1 and 1.7 ps, from
+``u_translate.g_lane[2].index[9]_reg``. The edge at the partition's pin is
+64 ps here, and the hold buffer behind it inside the partition takes 207 ps,
+so even a moderate edge costs more than the views' ideal edge shows. Every
+path across the partition boundary meets hold (+10.4 ps at FF at the
+least), and hold inside each instance equals the partition alone.
+
+The two hold misses lie at ports of the top: ``ing_data[116]`` to
+``u_ingress.g_lane[0].lane_fields[43]_reg`` (-0.8 ps at FF) and
+``scan_in[23]`` to ``u_ahb_slave.dp_field[8]_reg`` (-2.4 ps at SS in shift).
+The constraints refer port delays to the register nearest the mean clock
+arrival, and in the flat design that mean takes in the partitions' 5,604
+registers, so the reference moves. The sign-off, with the partitions by their
+views, reads +7.5 ps at these ports. These misses are listed, not waived.
