@@ -341,7 +341,8 @@ that the reset reaches every flop, and no memory enable is asserted.
    * - core reset seen by the fabric, through its two-flop synchronizer
      - ``u_ahb_slave.u_holding_gate``
    * - fabric reset seen by the core, through its two-flop synchronizer
-     - ``u_bridge_core.u_held_gate`` and ``u_bridge_core.u_answer_gate``
+     - ``u_bridge_core.u_answer_gate``, and ``u_bridge_core.u_held_gate``
+       once no bridge access is in the pipeline
 
 Floorplan
 ---------

@@ -115,10 +115,9 @@ check fails a testbench that reaches inside the design (item
 ``bench/inside``), and its mutant and gate-level runs simulate flattened
 netlists in which the wrapper instances no longer exist.
 
-At commit ``942cc72``, and again with the clean-up of the bench that follows
-it, ``make activity`` passed 10 of the 12 runs.
-``test=resets_fabric,seed=9`` and ``test=resets_both,seed=10`` fail with one
-cause:
+At commit ``942cc72``, ``make activity`` passed 10 of the 12 runs.
+``test=resets_fabric,seed=9`` and ``test=resets_both,seed=10`` failed with
+one cause:
 
 .. code-block:: text
 
@@ -127,16 +126,19 @@ cause:
 
 A posted write to word 200 of lane 0 entered the pipeline at edge 3841, and
 the core saw the fabric reset in the following cycle. ``rvu_bridge_core``
-clears its held request at the next edge, but ``rvu_translate`` takes the
+cleared its held request at the next edge, but ``rvu_translate`` takes the
 lane, word, data and condition of a lane array access from the held request
-one edge later, at edge 3 of the access. The access therefore ran as a read
-of word 0 of lane 0, and the write was lost. No port shows it, because the
-master sees a write that a fabric reset may or may not have dropped. It
-breaks two rules of :doc:`interface`: under Memory enables, that other banks
-than the addressed one see no enable, and under Fabric reset, that accesses
-that have entered the pipeline still act. The fault is in the frozen
-RTL, so it stands as a listed miss, and ``make activity`` is kept out of
-``make ci`` until it is resolved.
+one edge later. The access therefore ran as a read of word 0 of lane 0, and
+the write was lost. No port shows it, because the master sees a write that a
+fabric reset may or may not have dropped. It broke two rules of
+:doc:`interface`: under Memory enables, that other banks than the addressed
+one see no enable, and under Fabric reset, that accesses that have entered the
+pipeline still act.
+
+The fix keeps the held request through a fabric reset while a bridge access
+is in the pipeline, and clears it once the bridge is idle (an RTL change after
+freeze, recorded in ``runs/rtl_freeze.rst``). With it, ``make activity``
+passes all 12 runs, and ``make ci`` runs it.
 
 Mutant survivors
 ----------------

@@ -59,6 +59,7 @@ module rvu_bridge_core
   logic        fabric_running_sync;
   logic        fabric_reset_seen;
   logic        bridge_clear;
+  logic        held_clear;
   logic        request_sync;
   logic        capture;
   logic        held_clk;
@@ -96,17 +97,21 @@ module rvu_bridge_core
   );
 
   // Hold the request
+  // A fabric reset clears the held request only once no access is in the
+  // pipeline, because the translate stage reads the lane, word and data of an
+  // array access one and two cycles after it is issued.
   assign capture = state == BRIDGE_IDLE && request_sync != answer_toggle && !bridge_clear;
+  assign held_clear = core_reset || (fabric_reset_seen && !operation_in_pipeline);
 
   rvu_clock_gate u_held_gate (
     .clk         (clk),
-    .enable      (capture || bridge_clear),
+    .enable      (capture || held_clear),
     .test_enable (scan_en),
     .gated_clk   (held_clk)
   );
 
   always_ff @(posedge held_clk) begin
-    if (bridge_clear) begin
+    if (held_clear) begin
       held_address <= '0;
       held_write <= 1'b0;
       held_full <= 1'b0;

@@ -35,11 +35,22 @@ Changes after the freeze
      - Flat timing on the first routed top (run record "Flat timing across
        the levels"), where the merged register missed setup at ``rst_n``
        of the two far partitions
+   * - ``rvu_bridge_core.sv``
+     - A fabric reset clears the held bridge request only once no bridge
+       access is in the pipeline
+     - The activity bench (doc/verification.rst, Clock gate and memory
+       activity), where a posted lane array write cut by a fabric reset in
+       its first pipeline cycle ran as a read of word 0 of lane 0
 
-The change moves no edge. Each copy is loaded at the edge at which the single
+The first change moves no edge. Each copy is loaded at the edge at which the single
 register was, so the reset sequence of the interface document and the
 minimum reset lengths stand, and the testbench's reset tests pass on it
 unchanged.
+
+The second changes what a fabric reset does to an access already in the
+pipeline, which now acts as the interface document states. The sign-off
+command's function checks on the top (lock, design, bench, coverage and
+mutants) and the 12 runs of ``make activity`` pass on it.
 
 Known reasons for the next change
 ---------------------------------

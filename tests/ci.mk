@@ -4,7 +4,7 @@ SIGNOFF_JOBS ?= 8
 
 .PHONY: ci ci-function ci-flow ci-views ci-early ci-floorplan
 
-ci: ci-function ci-flow ci-early ci-floorplan
+ci: ci-function activity ci-flow ci-early ci-floorplan
 	@echo "ci: all steps passed"
 
 # Bench and mutants at both levels
@@ -43,8 +43,7 @@ ci-floorplan: ci-flow
 	  grep -E "FAIL" build/ci/broken_lane.log; echo "ci: the floorplan check failed the planted bad floorplan, as it must"; \
 	fi
 
-# Clock gate and memory activity on the RTL, outside CI while lane accesses
-# cut by a fabric reset still read lane 0 (about a minute)
+# Clock gate and memory activity on the RTL (about a minute)
 .PHONY: activity
 activity:
 	tests/bench/activity.sh
