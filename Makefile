@@ -11,6 +11,8 @@ export QT_QPA_PLATFORM := offscreen
 YOSYS ?= yosys
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
+# Extra flags of each level's sign-off run, such as --record
+SIGNOFF_FLAGS ?=
 RTL ?= rtl/rvu_pkg.sv $(filter-out rtl/rvu_pkg.sv,$(wildcard rtl/*.sv))
 LANE := build/rvu_lane
 TOP := build/rvu_top
@@ -172,7 +174,7 @@ signoff:
 	@status=0; \
 	for level in rvu_lane rvu_top; do \
 	  echo "signoff: $$level"; \
-	  $(SIGNOFF) run signoff/$$level.toml 2>&1 | tee build/logs/signoff_$$level.log; \
+	  $(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/logs/signoff_$$level.log; \
 	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1; \
 	done; \
 	$(MAKE) own || status=1; \

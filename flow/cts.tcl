@@ -65,8 +65,9 @@ foreach {short long} $delayed_clocks {
 # and at each partition's registers, keyed by the pin that feeds them.
 # A partition's registers take its view's insertion delay after its pin.
 proc branch_arrivals {} {
-  global partition_insertion
+  global partition_insertion sink_cluster_diameter
   set times {}
+  set leaves {}
   dict for {clock pins} [::clock_arrival::latencies] {
     dict for {pin corners} $pins {
       set cell [$pin instance]
@@ -98,13 +99,48 @@ proc branch_arrivals {} {
         set net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == input"]]
       }
       if {!$gated} {
-        set key [get_full_name $leaf]
-        dict lappend times $key $time
-        dict lappend ::ungated_pins $key $pin
+        dict lappend leaves [get_full_name $leaf] [list $pin $time]
       }
     }
   }
+
+  # Split each leaf's ungated registers into clusters of the tree's diameter
+  # A delay buffer takes the place of the leaf buffer at the centre of its
+  # loads. One buffer for a whole leaf drove registers 70 um apart at 72 ps of
+  # clock slew, against 60 ps.
+  dict for {leaf members} $leaves {
+    set clusters {}
+    foreach member [lsort -real -index 2 [lmap member $members {concat $member [pin_location [lindex $member 0]]}]] {
+      lassign $member pin time x y
+      set placed 0
+      for {set index 0} {$index < [llength $clusters]} {incr index} {
+        lassign [lindex $clusters $index] xmin ymin xmax ymax
+        set xmin [expr {min($xmin, $x)}]
+        set ymin [expr {min($ymin, $y)}]
+        set xmax [expr {max($xmax, $x)}]
+        set ymax [expr {max($ymax, $y)}]
+        if {$xmax - $xmin + $ymax - $ymin <= $sink_cluster_diameter} {
+          lset clusters $index [list $xmin $ymin $xmax $ymax]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        set index [llength $clusters]
+        lappend clusters [list $x $y $x $y]
+      }
+      dict lappend times $leaf/$index $time
+      dict lappend ::ungated_pins $leaf/$index $pin
+    }
+  }
   return [dict map {pin values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+
+# Return the location of a pin's cell in microns
+proc pin_location {pin} {
+  set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
 }
 
 # Balance the gated branches and the partitions to the latest of them

@@ -62,10 +62,17 @@ set signal_layers M2-$max_routing_layer
 set clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 # Sinks are clustered at the top: without it, leaf nets reached 94 um and the
-# result registers beside the east pins saw 106 ps of clock slew at TT. At a
-# diameter of 40 um one gather pipeline register still saw 69.6 ps at TT,
-# against 60 ps, so clusters are held to 30 um.
-set cts_options {-sink_clustering_enable -sink_clustering_max_diameter 30}
+# result registers beside the east pins saw 106 ps of clock slew at TT.
+# A leaf BUFx12f meets the 60 ps limit less the 40% slew margin (36 ps) at TT
+# up to about 43 fF. A cluster 30 um across with N sinks carries
+# 0.49 fF of clock pin and about 5 um of wire (0.19 fF/um on M4 and M5) a
+# sink, plus 30 um of trunk, so 5.7 + 1.44 N fF and N up to 25. Clusters of
+# 20 keep the same bound with the far sinks' wire resistance counted. The
+# same diameter holds the delay buffers that balance ungated registers.
+set sink_cluster_diameter 30
+set sink_cluster_size 20
+set cts_options [list -sink_clustering_enable -sink_clustering_max_diameter $sink_cluster_diameter \
+  -sink_clustering_size $sink_cluster_size]
 set delayed_clocks {hclk clk}
 set delay_buffer BUFx4f_ASAP7_75t_L
 set delay_step 16
