@@ -207,6 +207,11 @@ own:
 	check flat scripts/flat_timing.sh; \
 	exit $$status
 
+# The cause of each hold buffer of the top, by the earliest path through it
+.PHONY: hold-causes
+hold-causes: $(TOP)/final.odb
+	LEVEL=rvu_top $(OPENROAD) -no_init -exit scripts/hold_causes.tcl
+
 # The bump points that sign-off feeds the top's grid at, against the grid's
 top-sources: $(TOP)/pdn.odb
 	python3 scripts/bump_sources.py
