@@ -174,12 +174,14 @@ the closing runs.
        top's sign-off by the views passes. One merged reset register cannot
        reach the far partitions' root gates in a cycle.
      - high
-     - The partition takes its inputs at 15 to 100 ps and no earlier than
-       20 ps after its mean clock arrival, so it needs no hold buffer behind
-       its pins. Its views are characterized at those edges and limit each
-       data input to 100 ps, which the top's placement repair meets. Each
-       partition has its own reset and clock enable registers beside its
-       pins (specification, Partition boundary).
+     - The partition takes its inputs at 15 to 100 ps. Its views are
+       characterized at those edges and limit each data input to 100 ps,
+       which the top's placement repair meets, so the top's sign-off sees
+       what the hold buffers behind the pins cost. The earliest arrival is
+       derived as 0 ps, because the top may clock a driving register a full
+       clock-to-output ahead of the partition's registers, so those buffers
+       stay. Each partition has its own reset and clock enable registers
+       beside its pins (specification, Partition boundary).
      - flat timing script on the final databases; hold buffers behind the
        partition's inputs in its final report
    * - 15
