@@ -200,8 +200,11 @@ the closing runs.
      - high
      - The floorplan places the result registers at the east pins, the
        gather registers along each partition's response pins, and the reset
-       and enable registers at each partition's pins.
-     - sign-off clock check of the top
+       and enable registers at each partition's pins. The tree clusters
+       sinks within 30 um, and the delay buffers that balance ungated
+       registers drive groups of the same diameter.
+     - sign-off clock check of the top (run record "Sign-off from one clean
+       run": 32.0 ps at TT, port skew 7.7 ps at FF)
    * - 17
      - Five spine nets of 300 um reach 0.332 ns at SS after routing against
        0.32 ns, and the routed repair was off.

@@ -226,3 +226,6 @@ release bars allow no open item.
 manifest into ``build/handoff/`` from the same databases; the manifest marks
 the tree as changed, since the sign-off's ``--record`` had written
 ``runs/signoff.csv`` into it.
+
+The clock slew and the activity bench's miss were closed afterwards, in
+:doc:`clean_signoff`.

@@ -127,6 +127,24 @@ placement. Hold, overflow and DRC columns stay empty until routing.
      - 0
      - 0
      - 55,726 die
+   * - :doc:`clean_signoff`
+     - rvu_lane
+     - GDS, one clean run, PASS
+     - +6.7
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 9,465 die
+   * - :doc:`clean_signoff`
+     - rvu_top
+     - GDS, one clean run, PASS
+     - +19.5
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 55,726 die
 
 .. toctree::
    :maxdepth: 1
@@ -139,4 +157,5 @@ placement. Hold, overflow and DRC columns stay empty until routing.
    top_route
    flat_timing
    closure
+   clean_signoff
    rtl_freeze

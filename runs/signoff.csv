@@ -23,16 +23,16 @@ rvu_top,bench_packets_in_window,3422
 rvu_top,bench_packets_per_cycle,1
 rvu_top,bench_window_end_ns,8232.5
 rvu_top,bench_window_start_ns,2232.5
-rvu_top,cell_area_um2,2398.64
+rvu_top,cell_area_um2,2403.13
 rvu_top,core_area_um2,54658
 rvu_top,die_area_um2,55725.7
 rvu_top,excepted_endpoints,332
 rvu_top,exceptions,11
-rvu_top,hold_slack_ns,0.00524
+rvu_top,hold_slack_ns,0.007042
 rvu_top,max_delays_ns,11
 rvu_top,period_ns,1
-rvu_top,power_mw,258.72
-rvu_top,setup_slack_ns,0.029227
-rvu_top,synth_cells,10031
+rvu_top,power_mw,259.051
+rvu_top,setup_slack_ns,0.019514
+rvu_top,synth_cells,10067
 rvu_top,timed_endpoints,13772
-rvu_top,wire_length_um,226164
+rvu_top,wire_length_um,229562
