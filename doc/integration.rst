@@ -25,7 +25,7 @@ the south-west corner (y on the west and east edges, x on the south edge).
 
 .. Generated pin table begins: scripts/integration_tables.py, do not edit by hand.
 
-``rvu_top`` is 325.03 x 171.45 um (``build/rvu_top/final.odb``, 2026-12-25 23:07).
+``rvu_top`` is 325.03 x 171.45 um (``build/rvu_top/final.odb``, 2026-12-26 01:26).
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +186,7 @@ the south-west corner (y on the west and east edges, x on the south edge).
      - 85.452
      - 85.452
 
-``rvu_lane`` is 136.40 x 69.39 um (``build/rvu_lane/final.odb``, 2026-12-25 20:52).
+``rvu_lane`` is 136.40 x 69.39 um (``build/rvu_lane/final.odb``, 2026-12-26 00:34).
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +365,7 @@ it at the corners of sign-off:
 
 .. Generated clock table begins: scripts/integration_tables.py, do not edit by hand.
 
-From ``build/rvu_top/reports/final_timing_func.txt`` (2026-12-25 23:08):
+From ``build/rvu_top/reports/final_timing_func.txt`` (2026-12-26 01:27):
 
 .. list-table::
    :header-rows: 1
@@ -380,27 +380,27 @@ From ``build/rvu_top/reports/final_timing_func.txt`` (2026-12-25 23:08):
    * - ``clk``
      - SS
      - 2,403
-     - 545.5
-     - 565.1
-     - 581.9
+     - 555.9
+     - 572.3
+     - 589.9
    * - ``clk``
      - FF
      - 2,403
-     - 336.1
-     - 349.8
-     - 366.7
+     - 345.4
+     - 356.3
+     - 365.6
    * - ``hclk``
      - SS
      - 350
-     - 573.4
-     - 584.7
-     - 595.4
+     - 584.4
+     - 590.8
+     - 598.5
    * - ``hclk``
      - FF
      - 350
-     - 329.6
-     - 336.6
-     - 342.4
+     - 335.6
+     - 340.4
+     - 346.6
 
 .. Generated clock table ends.
 
@@ -534,7 +534,7 @@ are fed on their M4 rails through M5 straps at a closer pitch.
 
 .. Generated grid table begins: scripts/integration_tables.py, do not edit by hand.
 
-``rvu_top`` (``build/rvu_top/final.odb``, 2026-12-25 23:07):
+``rvu_top`` (``build/rvu_top/final.odb``, 2026-12-26 01:26):
 
 .. list-table::
    :header-rows: 1
@@ -589,7 +589,7 @@ are fed on their M4 rails through M5 straps at a closer pitch.
      - 45
      - 45
 
-``rvu_lane`` (``build/rvu_lane/final.odb``, 2026-12-25 20:52):
+``rvu_lane`` (``build/rvu_lane/final.odb``, 2026-12-26 00:34):
 
 .. list-table::
    :header-rows: 1
@@ -639,7 +639,7 @@ under its pad, and ``make top-sources`` fails when the sources of
 
 .. Generated bump table begins: scripts/integration_tables.py, do not edit by hand.
 
-From ``build/rvu_top/reports/bumps.txt`` (2026-12-25 22:08) and ``signoff/rvu_top.toml``:
+From ``build/rvu_top/reports/bumps.txt`` (2026-12-26 00:36) and ``signoff/rvu_top.toml``:
 
 .. list-table::
    :header-rows: 1
@@ -841,7 +841,7 @@ needs 351 shift cycles (3.51 us).
 
 .. Generated scan table begins: scripts/integration_tables.py, do not edit by hand.
 
-From ``build/rvu_top/reports/scan_chains.txt`` (2026-12-25 22:09):
+From ``build/rvu_top/reports/scan_chains.txt`` (2026-12-26 00:38):
 
 .. list-table::
    :header-rows: 1
@@ -959,29 +959,23 @@ databases in other folders without rebuilding those, run
 Known limits
 ------------
 
-The block is not signed off. In the clean build of commit ``b27c2fc`` (run
-record "Closure from a clean checkout") the partition passes its whole
-sign-off and its release bars, and the top's sign-off ends open on one item of
-``signoff/pending``: the clock slew at TT reaches 72.4 ps, against 60 ps, at
-two of the top's 2,753 clock pins, the worst
-``u_gather.pipe_execute[19]_reg``. Every other check of the top passes,
-among them setup and hold in both modes, port skew (12.3 ps at FF) and the
-100 ps edge at every partition pin.
+Both levels are signed off. In one ``make signoff`` from a clean clone of
+commit ``e52dc78`` (run record "Sign-off from one clean run") the partition
+and the top pass their whole sign-off and its release bars, with port skew of
+7.7 ps at FF at the top and every partition pin within its 100 ps edge.
 
-A second item concerns you as a user of the AHB port. A posted write to a lane
-array that meets a fabric reset in its first cycle in the pipeline is
-performed as a read of word 0 of lane 0, because the core half of the bridge
-clears the held request one edge before the translation stage takes it.
-``tests/bench/activity.sh`` fails 2 of its 12 runs on it
-(``signoff/pending``), and neither the RTL fix nor a rebuild on it is done.
-Until they are, write again after a fabric reset any lane-array word whose
+A posted write to a lane array that meets a fabric reset once it has entered
+the pipeline is performed, as the interface document's Fabric reset rules
+state. Release 1.0 performed it as a read of word 0 of lane 0 when the core
+saw the fabric reset in the access's first pipeline cycle; if you integrated
+that release, write again after a fabric reset any lane array word whose
 posted write may have met it.
 
 Flat timing of the whole design (``scripts/flat_timing.sh`` in the ``make
 own`` run of the same build) passes at SS and FF in both modes, with +6.7 ps
-of setup and +4.9 ps of hold at the worst. It counts the port budgets from the
+of setup and +7.6 ps of hold at the worst. It counts the port budgets from the
 mean arrival at the top's own registers, as the constraints do. Each
-partition's ``clk_en`` reaches its root gate with at least 422 ps of setup at
+partition's ``clk_en`` reaches its root gate with at least 431 ps of setup at
 SS.
 
 The segment table (``fakeram_256x128``) and the clamp-count and bank macros

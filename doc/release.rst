@@ -1,12 +1,18 @@
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 of Zogno-RVU is the main branch at the commit that adds this
-file. Its databases come from the clean build of commit ``b27c2fc``, which
-the run record "Closure from a clean checkout" gives; the later commits change
-only documents, run records and the pending list. The release bars of the
-sign-off command were applied to each level with ``signoff run
-signoff/LEVEL.toml --release``.
+Release 1.1 of Zogno-RVU is the main branch at the commit that adds this
+file. Its databases come from one ``make signoff`` from a clean clone of
+commit ``e52dc78``, which the run record "Sign-off from one clean run" gives;
+the later commits change only documents, run records and a report script
+(``make hold-causes``). The release bars of the sign-off command were applied
+to each level with ``signoff run signoff/LEVEL.toml --release``.
+
+Release 1.0 was taken from the clean build of commit ``b27c2fc`` with two
+items open: the top's clock slew at TT (72.4 ps at two clock pins) and a
+posted lane array write lost to a fabric reset. Release 1.1 closes both, with
+the changes to the tree's balancing and to ``rvu_bridge_core`` that the run
+record describes.
 
 Verdicts
 --------
@@ -22,13 +28,11 @@ Verdicts
      - ``SIGNOFF PASS``, 29 checks
      - nothing
    * - ``rvu_top``
-     - ``SIGNOFF FAIL``, 29 checks passed, ``clocks`` failed
-     - clock slew at TT, 72.4 ps against 60 ps at two clock pins
+     - ``SIGNOFF PASS``, 30 checks
+     - nothing
 
-The partition is signed off. The top is not, so release 1.0 is taken from
-its best routed database, that of the clean build, with the clock slew item
-open. The activity bench's miss (Known limits) stands in ``signoff/pending``
-as well.
+Both levels are signed off, and every own script of ``make own`` passes on
+the same databases.
 
 Figures against the targets
 ---------------------------
@@ -45,8 +49,8 @@ Hand-off views
 the final databases, with ``manifest.csv`` listing each file, its size, its
 SHA-256 and the commit it was built from. The integration notes give the list
 of views and how to read them. Nothing generated is committed, so you rebuild
-the views with ``make signoff`` (about two and a half hours on 8 threads), or
-with ``make lane top views`` when the sign-off itself is not wanted.
+the views with ``make signoff`` (about two hours on 8 threads), or with
+``make lane top views`` when the sign-off itself is not wanted.
 
 Known limits
 ------------
@@ -54,12 +58,8 @@ Known limits
 * The SRAM views (fakeram and fakeregfile) are typical-only, so every path
   through a macro is timed with a 10% derate either way, and the macros' power
   is an estimate of each accessed every cycle.
-* A posted lane-array write that meets a fabric reset in its first cycle in
-  the pipeline runs as a read of word 0 of lane 0 (``make activity``, two of
-  twelve runs). The master cannot tell this from a write that the fabric reset
-  dropped, but the specification's fabric reset rule does not allow it. The
-  RTL fix is not in this release.
-* The top's hold buffers were not reduced: the ingress ports' early budget of
-  0 ps at registers clocked at the mean arrival takes most of them.
-* The routed repair's detailed route runs over the whole top, which takes
-  about 22 minutes for a single buffer.
+* The top holds 2,552 hold buffers for about 2,750 flops. The ingress ports'
+  early budget of 0 ps at registers clocked at the mean arrival takes 715 of
+  them, and the rest were not cut.
+* The routed repair's detailed route runs over the whole top, which took
+  19 minutes for three buffers in the clean run.
