@@ -192,9 +192,26 @@ earliest path through every hold buffer of the final top at FF.
      - 81
 
 The partition's database is unchanged, with 1,234 hold buffers, 152 of them
-behind its inputs. The count at the top did not fall. The ingress share follows from the
-specification's early budget of 0 ps at the ingress ports, and the rest were
-not cut.
+behind its inputs. The count at the top did not fall.
+
+Register to register, shift and ingress paths share one mechanism. The tree
+script balances every gated branch, every ungated cluster and every partition
+pin to the latest of them, and the delay buffers it adds sit below the point
+where the branches part: 39 of the 41 clock gates carry a chain of 4 to 9
+BUFx4f (about 9 ps each at FF), and the partitions' pins 5 to 7. The
+specification's 5% early and late derates apply to that divergent delay in
+full. On every fifth hold buffer's register to register path of the final
+top, the capture clock's late arrival exceeds the launch clock's early
+arrival by 37 to 59 ps at FF before common path pessimism removal, against
+the 20 ps spread of the registers' arrivals at FF. A common delay at the root
+of the register tree, in front of all its branches, was tried at the tree
+stage in a scratch copy of the flow from this run's scan database. It found
+no room, since one branch below the root already came within 16 ps of the
+latest in the first pass, so it was not kept. The balancing target also
+climbs over the script's three passes (563.9, 585.6 and 593.8 ps at SS),
+because a rounded chain can overshoot and become the new latest branch. The
+ingress share follows from the specification's early budget of 0 ps at the
+ingress ports. The rest were not cut.
 
 Pictures
 --------
