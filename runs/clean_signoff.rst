@@ -209,8 +209,14 @@ stage in a scratch copy of the flow from this run's scan database. It found
 no room, since one branch below the root already came within 16 ps of the
 latest in the first pass, so it was not kept. The balancing target also
 climbs over the script's three passes (563.9, 585.6 and 593.8 ps at SS),
-because a rounded chain can overshoot and become the new latest branch. The
-ingress share follows from the specification's early budget of 0 ps at the
+because a rounded chain can overshoot and become the new latest branch.
+Holding the first pass's target through all three passes was tried in the
+same scratch copy through global routing. It took 310 balance buffers in
+place of 424 and shortened the tree by about 30 ps at SS, and the top then
+held 1,417 hold buffers after the tree and 2,423 after global routing, in
+place of 1,690 and 2,549, while setup at global routing fell from +13.5 ps to
++3.9 ps at SS. A cut of 5% did not justify a second clean run, so it was not
+kept either. The ingress share follows from the specification's early budget of 0 ps at the
 ingress ports. The rest were not cut.
 
 Pictures
