@@ -64,8 +64,11 @@ Not done:
 
 * The top's hold buffers were not reduced: 2,518 in the previous clean build
   and 2,552 now. runs/clean_signoff.rst tables their causes (`make
-  hold-causes`). The ingress ports' share follows from the specification's
-  early budget of 0 ps there.
+  hold-causes`) and traces most of them to the 5% derates on the balance
+  chains below the tree's branch points. A common root delay found no room,
+  and a fixed balancing target cut 5% at global routing for 10 ps of setup,
+  so neither was kept. The ingress ports' share follows from the
+  specification's early budget of 0 ps there.
 * The routed repair's detailed route is a pass over the whole top (19 min for
   three buffers in the clean run), not an incremental route of the changed
   nets.
