@@ -114,7 +114,11 @@ set eco_paths 200
 # The routed repair keeps two sites free beside each new cell, since its
 # detailed route stopped with DRT-1231 at a flop's pin abutting a repeater.
 set eco_repair 1
-set eco_hold_margin 5
+# Hold margin of the routed repair, above release 1.1's hold slack of 7.0 ps
+# at FF: the final extraction read the worst path 1.2 ps below the routed
+# estimate that the repair works from (+5.6 against +4.4 ps in the build of
+# d0b1f56 continued at 0a26891), and 11 endpoints lay within 10 ps there.
+set eco_hold_margin 10
 # Clock leaves wider than a sink cluster are split on leaf buffers
 set clock_leaf_span $sink_cluster_diameter
 set clock_leaf_buffer BUFx12f_ASAP7_75t_L
