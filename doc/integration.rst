@@ -25,7 +25,7 @@ the south-west corner (y on the west and east edges, x on the south edge).
 
 .. Generated pin table begins: scripts/integration_tables.py, do not edit by hand.
 
-``rvu_top`` is 325.03 x 171.45 um (``build/rvu_top/final.odb``, 2026-12-26 10:57).
+``rvu_top`` is 325.03 x 171.45 um (``build/rvu_top/final.odb``, 2026-12-26 13:21).
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +186,7 @@ the south-west corner (y on the west and east edges, x on the south edge).
      - 85.452
      - 85.452
 
-``rvu_lane`` is 136.40 x 69.39 um (``build/rvu_lane/final.odb``, 2026-12-26 08:01).
+``rvu_lane`` is 136.40 x 69.39 um (``build/rvu_lane/final.odb``, 2026-12-26 12:12).
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +365,7 @@ it at the corners of sign-off:
 
 .. Generated clock table begins: scripts/integration_tables.py, do not edit by hand.
 
-From ``build/rvu_top/reports/final_timing_func.txt`` (2026-12-26 10:58):
+From ``build/rvu_top/reports/final_timing_func.txt`` (2026-12-26 13:22):
 
 .. list-table::
    :header-rows: 1
@@ -380,27 +380,27 @@ From ``build/rvu_top/reports/final_timing_func.txt`` (2026-12-26 10:58):
    * - ``clk``
      - SS
      - 2,403
-     - 437.5
-     - 466.6
-     - 490.1
+     - 439.2
+     - 480.1
+     - 507.1
    * - ``clk``
      - FF
      - 2,403
-     - 264.9
-     - 277.1
+     - 274.2
      - 287.2
+     - 304.5
    * - ``hclk``
      - SS
      - 350
-     - 462.3
-     - 468.3
-     - 476.1
+     - 479.6
+     - 485.8
+     - 491.1
    * - ``hclk``
      - FF
      - 350
-     - 266.3
-     - 270.7
-     - 275.9
+     - 276.0
+     - 280.5
+     - 284.6
 
 .. Generated clock table ends.
 
@@ -534,7 +534,7 @@ are fed on their M4 rails through M5 straps at a closer pitch.
 
 .. Generated grid table begins: scripts/integration_tables.py, do not edit by hand.
 
-``rvu_top`` (``build/rvu_top/final.odb``, 2026-12-26 10:57):
+``rvu_top`` (``build/rvu_top/final.odb``, 2026-12-26 13:21):
 
 .. list-table::
    :header-rows: 1
@@ -589,7 +589,7 @@ are fed on their M4 rails through M5 straps at a closer pitch.
      - 45
      - 45
 
-``rvu_lane`` (``build/rvu_lane/final.odb``, 2026-12-26 08:01):
+``rvu_lane`` (``build/rvu_lane/final.odb``, 2026-12-26 12:12):
 
 .. list-table::
    :header-rows: 1
@@ -639,7 +639,7 @@ under its pad, and ``make top-sources`` fails when the sources of
 
 .. Generated bump table begins: scripts/integration_tables.py, do not edit by hand.
 
-From ``build/rvu_top/reports/bumps.txt`` (2026-12-26 08:03) and ``signoff/rvu_top.toml``:
+From ``build/rvu_top/reports/bumps.txt`` (2026-12-26 12:14) and ``signoff/rvu_top.toml``:
 
 .. list-table::
    :header-rows: 1
@@ -841,7 +841,7 @@ needs 351 shift cycles (3.51 us).
 
 .. Generated scan table begins: scripts/integration_tables.py, do not edit by hand.
 
-From ``build/rvu_top/reports/scan_chains.txt`` (2026-12-26 08:06):
+From ``build/rvu_top/reports/scan_chains.txt`` (2026-12-26 12:16):
 
 .. list-table::
    :header-rows: 1
@@ -959,18 +959,18 @@ databases in other folders without rebuilding those, run
 Known limits
 ------------
 
-Both levels are signed off. The build of commit ``d0b1f56``, continued at
-commits ``eb1382e``, ``bb47319`` and ``0a26891`` after fixes to the top's routed
-repair (run record "Hold buffers at their cause"), passes the whole sign-off
-of the partition and the top and their release bars, with port skew of
-26.8 ps at the top and every partition pin within its 100 ps edge.
+Both levels are signed off. One clean run of ``make signoff`` at commit
+``dde2f1c`` (run record "Hold buffers at their cause") passes the whole
+sign-off of the partition and the top and their release bars, with port skew
+of 26.5 ps at the top and every partition pin within its 100 ps edge.
 
 The top's clock reaches its registers 20 ps (SS) before it reaches the
 partitions' registers (specification, Clock trees). If you time the block
 flat, count the partitions' port budgets from their own mean arrival, as
 their constraints do. The earliest requests then reach a partition some
-7 ps before the 0 ps early budget of its pins, which the hold buffers behind
-those pins cover (design review, row 20).
+7 ps before the 0 ps early budget of its pins in the trial of design review
+row 20, which the hold buffers behind those pins cover. In the released
+build the requests keep 31.7 ps of hold flat at FF.
 
 A posted write to a lane array that meets a fabric reset once it has entered
 the pipeline is performed, as the interface document's Fabric reset rules
@@ -981,8 +981,9 @@ posted write may have met it.
 
 Flat timing of the whole design (``scripts/flat_timing.sh`` in the ``make
 own`` run of the same build) passes at SS and FF in both modes, with
-+14.1 ps of setup and +4.4 ps of hold at the worst. It counts the port budgets from the
-mean arrival at the top's own registers, as the constraints do. 
++25.5 ps of setup and +6.6 ps of hold at the worst. It counts the port
+budgets from the mean arrival at the top's own registers, as the constraints
+do.
 
 The segment table (``fakeram_256x128``) and the clamp-count and bank macros
 (``fakeregfile_128x64``) come with one Liberty view, at TT (0.7 V, 25 C),

@@ -2,19 +2,16 @@ Release 1.2
 ===========
 
 Release 1.2 of Zogno-RVU is the main branch at the commit that adds this
-file. Its databases come from ``make signoff`` on a clean clone of commit
-``d0b1f56``. The top's routed repair stopped there on a fault of its own
-script, and its sign-off then failed clock slew at TT on 47 pins. After
-three fixes to the routed repair (commits ``eb1382e``, ``bb47319`` and
-``0a26891``, which change ``flow/eco.tcl`` and one setting of each level
-that only the routed repair reads) the build went on in the same folder from
-the top's routed repair: the rest of the flow, the sign-off of both levels
-with ``--record``, ``make own`` and ``make views``. The run record "Hold
-buffers at their cause" gives the details. The later commits change only
-documents, run records, pictures, ``runs/signoff.csv`` and
-``signoff/pending``. The release bars of the
-sign-off command were applied to each level with
-``signoff run signoff/LEVEL.toml --release``.
+file. Its databases come from one uninterrupted ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean clone of commit ``dde2f1c``, which
+rebuilt both levels, signed each off, and ran ``make own`` and ``make views``
+in 146 min 44 s. The later commits up to this one change only documents, run
+records, pictures, ``runs/signoff.csv``, ``signoff/pending`` and the
+integration notes' generated tables. The release bars of the sign-off command
+were applied to each level with ``signoff run signoff/LEVEL.toml --release``.
+The run record "Hold buffers at their cause" gives the details, and also a
+first build of release 1.2 that was continued at its routed repair and is
+not released.
 
 Release 1.2 builds the clock trees and scan chains of both levels anew
 (specification, Clock trees), so that far fewer paths need hold buffers.
@@ -38,9 +35,10 @@ Verdicts
      - nothing
 
 Both levels are signed off, and every own script of ``make own`` passes on
-the same databases. The project's own row ``hold_buffers`` stands in
-``signoff/pending``: the target of one hold buffer for every four flops is
-not met.
+the same databases. Two of the project's own rows stand in
+``signoff/pending``: ``hold_buffers``, since the target of one hold buffer
+for every four flops is not met, and ``hold_slack``, since the top's hold at
+FF lies 0.4 ps under release 1.1's.
 
 Against release 1.1
 -------------------
@@ -56,14 +54,14 @@ Against release 1.1
      - Top 1.2
    * - Hold buffers
      - 1,234
-     - 524
+     - 508
      - 2,552
-     - 1,446
+     - 1,363
    * - Setup at SS, hold at FF (ps, sign-off)
      - +6.7, +9.9
-     - +14.1, +11.5
+     - +25.5, +11.0
      - +19.5, +7.0
-     - +26.1, +4.4
+     - +23.2, +6.6
 
 The run record gives the power, area, clock-tree and insertion figures of
 both releases.
@@ -83,7 +81,7 @@ Hand-off views
 the final databases, with ``manifest.csv`` listing each file, its size, its
 SHA-256 and the commit it was built from. The integration notes give the list
 of views and how to read them. Nothing generated is committed, so you rebuild
-the views with ``make signoff`` (about two hours on 8 threads), or with
+the views with ``make signoff`` (about two and a half hours on 8 threads), or with
 ``make lane top views`` when the sign-off itself is not wanted.
 
 Known limits
@@ -92,15 +90,19 @@ Known limits
 * The SRAM views (fakeram and fakeregfile) are typical-only, so every path
   through a macro is timed with a 10% derate either way, and the macros' power
   is an estimate of each accessed every cycle.
-* The top holds 1,446 hold buffers for 2,753 flops and each partition
-  524 for 1,401. The request and ingress pins take one a bit, and the
+* The top holds 1,363 hold buffers for 2,753 flops and each partition
+  508 for 1,401. The request and ingress pins take one a bit, and the
   partition's P1 to P3 stages most of the rest (run record "Hold buffers at
   their cause").
 * The top's registers are clocked 20 ps (SS) ahead of the partitions'. The
-  earliest requests reach a partition some 7 ps before its 0 ps early budget,
-  which its own hold buffers cover (design review, row 20).
-* The top's hold slack at FF is +4.4 ps, 2.6 ps under release 1.1's +7.0 ps
+  earliest requests reached a partition some 7 ps before its 0 ps early
+  budget in the trial of design review row 20, which its own hold buffers
+  cover.
+* The top's hold slack at FF is +6.6 ps, 0.4 ps under release 1.1's +7.0 ps
   (``signoff/pending``, row ``hold_slack``).
+* A rebuild gives a database of its own: the tree stage's mirroring pass
+  is not repeatable in the installed OpenROAD, so hold-buffer counts and
+  slacks of a rebuild differ by some tens of buffers and a few ps.
 * The routed repair's detailed route runs over the whole top.
 
 Release 1.1 was taken from the clean run of commit ``e52dc78`` with 2,552

@@ -239,8 +239,8 @@ acted only on failing paths. They now reach every path within 10 ps in the
 partition and 20 ps at the top, which gave +17.0 ps on the same database
 with the SLVT share at 20.4%.
 
-The build of release 1.2
-------------------------
+The first build
+---------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of commit
 ``d0b1f56`` with ``build/`` linked to an empty folder. Four earlier starts
@@ -296,8 +296,46 @@ The partition's routed repair was not run again with the fixed scripts. It
 had finished without meeting a port, since the old script stopped at the
 first one, and the leaf splitting is off in the partition, so the fixed
 scripts would have changed nothing there. Every other stage of both levels
-ran once, from the clean clone. One uninterrupted ``make signoff`` of the
-final commit was not run.
+ran once, from the clean clone.
+
+That build gave ``SIGNOFF PASS`` at both levels (28 and 29 checks, and the
+release bars), with 524 hold buffers in the partition and 1,446 at the top,
+setup of +14.1 and +26.1 ps at SS and hold of +11.5 and +4.4 ps at FF
+(partition, top). Its top hold lay under release 1.1's +7.0 ps. Release 1.2
+does not come from it but from the clean run below.
+
+The clean run of release 1.2
+----------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran once, uninterrupted, on a clean
+clone of commit ``dde2f1c`` with ``build/`` linked to an empty folder. It
+rebuilt both levels from synthesis to GDS, ran the whole sign-off of each
+with ``--record``, then ``make own`` and ``make views``, and finished without
+an error in 146 min 44 s on 8 threads. Against the first build's continued
+state, ``dde2f1c`` changes one setting: the top's routed repair keeps a hold
+margin of 10 ps in place of 5, since the first build's final extraction read
+the top's worst hold path 1.2 ps below the routed repair's estimate (+4.4
+against +5.6 ps), and release 1.1's +7.0 ps is the floor.
+
+The tree stage is not repeatable
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's synthesis, floorplan, grid, placement and scan databases came
+out byte for byte as in the first build, and its tree database did not. Two
+runs of the partition's tree stage from the clean run's scan database, one
+after the other at 8 threads, gave logs that agree line for line up to the
+last ``optimize_mirroring``, which mirrored 5,884 instances in one and 5,885
+in the other, and the two databases differ from there. With address
+randomization off (``setarch -R``) two more runs still differed in the same
+way. One mirrored cell more or less changes each later stage: the
+partition's global routing inserted 137 hold buffers in the clean run
+against 153 in the first build, its routed repair started from -11.2 ps of
+setup at SS against -4.9 ps and swapped 119 cells to SLVT against 30, and
+its mean insertion delay rose from 265.8 to 271.6 ps at SS. The top
+balances its tree to the partition's views, so its tree, its repairs and
+its figures differ too. A rebuild of the same commit is therefore one more
+sample, not a copy: the figures below are those of this run, and the first
+build's show the spread that a rebuild can give.
 
 Verdicts
 ~~~~~~~~
@@ -307,49 +345,59 @@ Verdicts
    SIGNOFF PASS rvu_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS rvu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The release bars (``signoff run signoff/LEVEL.toml --release``) on the same
-databases gave ``SIGNOFF PASS``, 29 checks on the partition and ``SIGNOFF PASS``, 30 checks on the top.
+The release bars (``signoff run signoff/LEVEL.toml --release``, each with its
+own ``--out``) on the same databases gave ``SIGNOFF PASS``, 29 checks on the
+partition and ``SIGNOFF PASS``, 30 checks on the top.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 36 16 16 16 16
 
    * - Figure
      - Release 1.1
+     - First build
      - Release 1.2
      - Limit
    * - Partition setup at SS, hold at FF (ps)
      - +6.7, +9.9
      - +14.1, +11.5
+     - +25.5, +11.0
      - 0
    * - Top setup at SS, hold at FF (ps)
      - +19.5, +7.0
      - +26.1, +4.4
+     - +23.2, +6.6
      - 0
    * - Top clock slew at TT (ps)
      - 32.0
      - 34.0
+     - 50.9
      - 60
    * - Port skew, partition and top (ps, worst corner)
      - 11.5, 17.6
      - 16.7, 26.8
+     - 16.2, 26.5
      - 50
    * - IR drop, partition and top (worst rail)
      - 0.30%, 0.96%
      - 0.29%, 0.93%
+     - 0.29%, 0.95%
      - 0.5%, 1.9%
 
-Setup rose at both levels, and the partition's hold from +9.9 to +11.5 ps.
-The top's hold at FF fell from +7.0 to +4.4 ps, on the path from
-``t1_packet_operand[1]_reg`` to ``u_translate.t2_packet_operand[1]_reg``
-between the ingress and T2 packet gates, under the floor that release 1.1
-set, although no repair margin changed. It stands in ``signoff/pending`` as
-``hold_slack``.
+Setup rose at both levels against release 1.1. The partition's hold rose
+from +9.9 to +11.0 ps. The top's hold at FF is +6.6 ps, on the shift link
+into ``t1_packet_operand[1]_reg/SI``, 0.4 ps under release 1.1's floor. The
+routed repair's own report after its route read +10.1 ps, since it times the
+rerouted layout with the parasitics extracted before its repair; the final
+extraction read 3.5 ps less. It stands in ``signoff/pending`` as
+``hold_slack``. The top's clock slew rose to 50.9 ps at TT, at
+``t1_lane_valid[3]_reg/CLK``, within the 60 ps limit.
 
 Hold buffers before and after
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make hold-causes`` on the final databases:
+``make hold-causes`` on the final databases (the first build had 524 in the
+partition and 1,446 at the top):
 
 .. list-table::
    :header-rows: 1
@@ -364,22 +412,22 @@ Hold buffers before and after
      - 635
      - 5
      - 27
-     - 25
+     - 28
    * - Shift links into SI, one clock gate
      - 92
-     - 57
+     - 51
      - 483
-     - 128
+     - 107
    * - Register to register, two clock gates
      - 238
-     - 296
+     - 284
      - 796
-     - 282
+     - 254
    * - Register to register, one clock gate
      - 0
      - 0
      - 19
-     - 76
+     - 30
    * - Request pins
      - 147
      - 147
@@ -389,22 +437,22 @@ Hold buffers before and after
      - 0
      - 0
      - 715
-     - 615
+     - 544
    * - Other input pins
      - 5
-     - 5
+     - 6
      - 63
-     - 61
+     - 58
    * - Memory macro inputs
      - 117
-     - 14
+     - 15
      - 139
-     - 40
+     - 91
    * - Partition responses to the gather registers
      - 0
      - 0
      - 229
-     - 138
+     - 170
    * - No timed path in functional mode
      - 0
      - 0
@@ -412,9 +460,16 @@ Hold buffers before and after
      - 81
    * - Total
      - 1,234
-     - 524
+     - 508
      - 2,552
-     - 1,446
+     - 1,363
+
+The partition holds 508 hold buffers for 1,401 flops (0.36 a flop) and the
+top 1,363 for 2,753 (0.50 a flop), against the target of one for every four
+flops (350 and 690). Of the partition's 284 between two gates, 129 lie from
+the P1 to the P2 gate and 113 from P2 to P3. Of the top's 254, 70 lie from
+the T2 to the T3 packet gate and 62 from lane 1's ingress gate to its T2
+gate. The target stays open in ``signoff/pending`` as ``hold_buffers``.
 
 Power, area and the clock trees
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -438,116 +493,114 @@ at the macro pins, so they are estimates.
      - Top 1.2
    * - Placed instances
      - 15,698
-     - 14,983
+     - 14,975
      - 19,790
-     - 18,433
+     - 18,344
    * - Standard-cell area (um2)
      - 1,809.2
-     - 1,732.0
+     - 1,731.1
      - 2,506.7
-     - 2,344.6
+     - 2,334.2
    * - Hold buffers
      - 1,234
-     - 524
+     - 508
      - 2,552
-     - 1,446
+     - 1,363
    * - Clock-tree buffers and inverters
      - 335
      - 329
      - 1,112
-     - 877
+     - 903
    * - Mean insertion delay at SS, FF (ps)
      - 262.7, 156.6
-     - 265.8, 158.0
+     - 271.6, 161.8
      - 572.3, 356.3
-     - 466.6, 277.1
+     - 480.1, 287.2
    * - Cell power at SS, idle (mW)
      - 0.283
-     - 0.291
+     - 0.298
      - 2.442
-     - 1.543
+     - 1.614
    * - Cell power at SS, 25% load (mW)
      - 3.082
-     - 3.046
+     - 3.058
      - 6.495
-     - 5.512
+     - 5.551
    * - Cell power at SS, full load (mW)
      - 11.454
-     - 11.357
+     - 11.384
      - 15.418
-     - 14.120
+     - 14.111
    * - Cell power at TT, idle (mW)
      - 0.041
-     - 0.042
+     - 0.043
      - 2.668
-     - 1.596
+     - 1.682
    * - Cell power at TT, 25% load (mW)
      - 3.530
-     - 3.478
+     - 3.486
      - 7.691
-     - 6.515
+     - 6.567
    * - Cell power at TT, full load (mW)
      - 13.732
-     - 13.589
+     - 13.613
      - 18.650
-     - 17.082
+     - 17.075
    * - Cell leakage at SS, idle (mW)
      - 0.282
-     - 0.289
+     - 0.297
      - 0.270
-     - 0.245
+     - 0.244
    * - Cell leakage at SS, full load (mW)
      - 0.179
-     - 0.183
+     - 0.188
      - 0.208
      - 0.185
+
+The partition's leakage at SS rose by 5% over release 1.1 (0.289 mW at idle
+in the first build), and its SLVT share is 21.4% of its cells, against 20.9%
+in the first build. The idle and quarter ratios of the whole design
+are 4.7% and 29.1% at SS and 2.6% and 28.0% at TT, within 15% and 40%.
 
 Own checks
 ~~~~~~~~~~
 
-``make own`` on the same databases:
+``make own`` in the same run:
 
 .. code-block:: text
 
    PASS: the sign-off sources are the grid's bumps
    PASS clock-gated flop share 98.0% (target at least 90%)
-   PASS SLVT share 16.9% (target at most 32%)
+   PASS SLVT share 17.2% (target at most 32%)
    PASS four-state reset: no control output unknown after reset
    PASS memory enables: idle quiet, 80 operations each enabled only their own bank
    PASS activity: 12 runs
-   PASS power at idle, quarter and full load: TT idle 2.5%, TT quarter 27.9%, SS idle 4.5%, SS quarter 29.0% (at most 15% and 40%)
-   PASS grid-only IR drop at 1.25x full load, estimate: rvu_top VDD 1.05% (share 2.375%), rvu_top VSS 1.92% (share 2.375%), rvu_lane VDD 0.33% (share 0.625%), rvu_lane VSS 0.32% (share 0.625%)
+   PASS power at idle, quarter and full load: TT idle 2.6%, TT quarter 28.0%, SS idle 4.7%, SS quarter 29.1% (at most 15% and 40%)
+   PASS grid-only IR drop at 1.25x full load, estimate: rvu_top VDD 1.06% (share 2.375%), rvu_top VSS 1.92% (share 2.375%), rvu_lane VDD 0.33% (share 0.625%), rvu_lane VSS 0.32% (share 0.625%)
    PASS scan shift: every chain of rvu_lane and rvu_top shifts as listed
    PASS scan enable: every scan flop and partition takes scan_en through buffers alone, so no scan input reaches a register while it is held at 0
-   PASS flat timing: worst setup 14.1 ps and hold 4.4 ps over both modes at SS and FF
+   PASS flat timing: worst setup 25.5 ps and hold 6.6 ps over both modes at SS and FF
 
 Flat timing (``scripts/flat_timing.sh``):
 
 .. code-block:: text
 
-   func SS          14.1        0.0       39.3        0.0
-   func FF         206.8        0.0       11.4        0.0
-   shift SS       4249.0        0.0       39.3        0.0
-   func SS          14.1        0.0       24.5        0.0
-   func FF         134.4        0.0        4.4        0.0
-   shift SS       3976.9        0.0       24.5        0.0
    level     mode   corner  setup WNS  setup TNS   hold WNS   hold TNS
-   rvu_top   func   SS           14.1        0.0       24.5        0.0
-   rvu_top   func   FF          134.4        0.0        4.4        0.0
-   rvu_top   shift  SS         3976.9        0.0       24.5        0.0
-   rvu_top   shift  FF         4454.4        0.0        4.4        0.0
-   func SS: worst paths across the partition boundary, slack in ps
-   func SS: hold inside each partition against the partition alone (39.3 ps)
+   rvu_top   func   SS           25.5        0.0       11.9        0.0
+   rvu_top   func   FF          145.9        0.0        6.6        0.0
+   rvu_top   shift  SS         3995.2        0.0       11.9        0.0
+   rvu_top   shift  FF         4472.2        0.0        6.6        0.0
    func FF: worst paths across the partition boundary, slack in ps
-   func FF: hold inside each partition against the partition alone (12.0 ps)
-   shift SS: worst paths across the partition boundary, slack in ps
-   shift SS: hold inside each partition against the partition alone (39.3 ps)
+     setup into partitions                 457.5
+     setup out of partitions               145.9
+     hold into partitions                   31.7
+     hold out of partitions                 11.9
+   func FF: hold inside each partition against the partition alone (11.0 ps)
 
 Pictures
 ~~~~~~~~
 
 .. image:: images/rvu_top_final.png
 
-The picture above is the routed top of this build, and
+The picture above is the routed top of this run, and
 ``runs/images/rvu_lane_final.png`` the partition's.
-

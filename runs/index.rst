@@ -217,6 +217,24 @@ placement. Hold, overflow and DRC columns stay empty until routing.
      - 0
      - 0
      - 1,446 hold buffers
+   * - :doc:`hold_buffers`
+     - rvu_lane
+     - GDS, one clean run of ``dde2f1c``, sign-off PASS (release 1.2)
+     - +25.5
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 508 hold buffers
+   * - :doc:`hold_buffers`
+     - rvu_top
+     - GDS, one clean run of ``dde2f1c``, sign-off PASS (release 1.2)
+     - +23.2
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 1,363 hold buffers
 
 .. toctree::
    :maxdepth: 1
