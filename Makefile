@@ -80,8 +80,14 @@ $(LANE)/global_route.odb: $(LANE)/cts.odb flow/global_route.tcl flow/sdc/rvu_lan
 $(LANE)/route.odb: $(LANE)/global_route.odb flow/detail_route.tcl $(SETTINGS) flow/settings/rvu_lane.tcl
 	$(call stage,rvu_lane,detail_route,$(OPENROAD) -no_init -exit flow/detail_route.tcl)
 
-$(LANE)/eco.odb: $(LANE)/route.odb flow/eco.tcl flow/sdc/rvu_lane_func.sdc $(SETTINGS) flow/settings/rvu_lane.tcl
-	$(call stage,rvu_lane,eco,$(OPENROAD) -no_init -exit flow/eco.tcl)
+$(LANE)/eco1.odb: $(LANE)/route.odb flow/eco.tcl flow/sdc/rvu_lane_func.sdc $(SETTINGS) flow/settings/rvu_lane.tcl
+	$(call stage,rvu_lane,eco,env ECO_FROM=route ECO_TO=eco1 $(OPENROAD) -no_init -exit flow/eco.tcl)
+
+$(LANE)/eco1.spef: $(LANE)/eco1.odb flow/extract.tcl $(SETTINGS)
+	$(call stage,rvu_lane,eco1_extract,env DATABASE=eco1 $(OPENROAD) -no_init -exit flow/extract.tcl)
+
+$(LANE)/eco.odb: $(LANE)/eco1.odb $(LANE)/eco1.spef flow/eco.tcl flow/sdc/rvu_lane_func.sdc $(SETTINGS) flow/settings/rvu_lane.tcl
+	$(call stage,rvu_lane,eco2,env ECO_FROM=eco1 ECO_TO=eco $(OPENROAD) -no_init -exit flow/eco.tcl)
 
 $(LANE)/final.odb: $(LANE)/eco.odb flow/final.tcl $(SETTINGS)
 	$(call stage,rvu_lane,final,$(OPENROAD) -no_init -exit flow/final.tcl)
@@ -145,8 +151,14 @@ $(TOP)/global_route.odb: $(TOP)/cts.odb flow/global_route.tcl flow/sdc/rvu_top_f
 $(TOP)/route.odb: $(TOP)/global_route.odb flow/detail_route.tcl $(SETTINGS) flow/settings/rvu_top.tcl
 	$(call stage,rvu_top,detail_route,$(OPENROAD) -no_init -exit flow/detail_route.tcl)
 
-$(TOP)/eco.odb: $(TOP)/route.odb flow/eco.tcl flow/sdc/rvu_top_func.sdc $(SETTINGS) $(LANE_VIEWS) flow/settings/rvu_top.tcl
-	$(call stage,rvu_top,eco,$(OPENROAD) -no_init -exit flow/eco.tcl)
+$(TOP)/eco1.odb: $(TOP)/route.odb flow/eco.tcl flow/sdc/rvu_top_func.sdc $(SETTINGS) $(LANE_VIEWS) flow/settings/rvu_top.tcl
+	$(call stage,rvu_top,eco,env ECO_FROM=route ECO_TO=eco1 $(OPENROAD) -no_init -exit flow/eco.tcl)
+
+$(TOP)/eco1.spef: $(TOP)/eco1.odb flow/extract.tcl $(SETTINGS)
+	$(call stage,rvu_top,eco1_extract,env DATABASE=eco1 $(OPENROAD) -no_init -exit flow/extract.tcl)
+
+$(TOP)/eco.odb: $(TOP)/eco1.odb $(TOP)/eco1.spef flow/eco.tcl flow/sdc/rvu_top_func.sdc $(SETTINGS) $(LANE_VIEWS) flow/settings/rvu_top.tcl
+	$(call stage,rvu_top,eco2,env ECO_FROM=eco1 ECO_TO=eco $(OPENROAD) -no_init -exit flow/eco.tcl)
 
 $(TOP)/final.odb: $(TOP)/eco.odb flow/final.tcl $(SETTINGS)
 	$(call stage,rvu_top,final,$(OPENROAD) -no_init -exit flow/final.tcl)

@@ -1,17 +1,22 @@
 Release 1.2
 ===========
 
-Release 1.2 of Zogno-RVU is the main branch at the commit that adds this
-file. Its databases come from one uninterrupted ``make signoff
+Release 1.2 of Zogno-RVU is commit ``5ce437a`` of the main branch. Its
+databases come from one uninterrupted ``make signoff
 SIGNOFF_FLAGS=--record`` on a clean clone of commit ``dde2f1c``, which
 rebuilt both levels, signed each off, and ran ``make own`` and ``make views``
-in 146 min 44 s. The later commits up to this one change only documents, run
-records, pictures, ``runs/signoff.csv``, ``signoff/pending`` and the
+in 146 min 44 s. The one commit after it, ``5ce437a``, changes only
+documents, run records, pictures, ``runs/signoff.csv``, ``signoff/pending`` and the
 integration notes' generated tables. The release bars of the sign-off command
 were applied to each level with ``signoff run signoff/LEVEL.toml --release``.
 The run record "Hold buffers at their cause" gives the details, and also a
 first build of release 1.2 that was continued at its routed repair and is
 not released.
+
+Later commits on main are not part of the release. The first of them makes
+the routed repair run in two rounds, the second from an extraction of the
+first, which was measured only as a continuation of the release's build
+(run record, "A second round of the routed repair").
 
 Release 1.2 builds the clock trees and scan chains of both levels anew
 (specification, Clock trees), so that far fewer paths need hold buffers.

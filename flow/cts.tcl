@@ -303,33 +303,11 @@ if {$gate_hubs} {
   set removed [remove_unloaded_buffers]
 
   # Group the sinks by place, nearest the clock input first
-  set clusters {}
   set points [lmap iterm $sinks {
     set box [[$iterm getInst] getBBox]
     list $iterm [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]
   }]
-  foreach point [lsort -real -index 1 $points] {
-    lassign $point iterm x y
-    set placed 0
-    for {set index 0} {$index < [llength $clusters]} {incr index} {
-      lassign [lindex $clusters $index] xmin ymin xmax ymax members
-      if {[llength $members] >= $hub_size} {
-        continue
-      }
-      set xmin [expr {min($xmin, $x)}]
-      set ymin [expr {min($ymin, $y)}]
-      set xmax [expr {max($xmax, $x)}]
-      set ymax [expr {max($ymax, $y)}]
-      if {$xmax - $xmin + $ymax - $ymin <= $hub_diameter} {
-        lset clusters $index [list $xmin $ymin $xmax $ymax [concat $members [list $iterm]]]
-        set placed 1
-        break
-      }
-    }
-    if {!$placed} {
-      lappend clusters [list $x $y $x $y [list $iterm]]
-    }
-  }
+  set clusters [group_by_place $points $hub_diameter $hub_size]
 
   # Hang each group on a hub at its centre
   foreach iterm $sinks {

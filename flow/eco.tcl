@@ -1,14 +1,22 @@
-# Timing repair on the routed layout
+# Timing repair on the routed layout, one round
+# The first round reads the routed database and its extraction, and the
+# second the first round's database with an extraction of its own: the first
+# round's timing after its route still takes the parasitics of the routed
+# layout, and its hold read 3.5 ps better than the final extraction at the
+# top. ECO_FROM and ECO_TO name the databases, and the reports take the
+# output's name.
 source flow/settings/openroad.tcl
+set eco_from $::env(ECO_FROM)
+set eco_to $::env(ECO_TO)
 read_corners {SS FF}
-read_db $build_dir/route.odb
-read_spef -corner SS $build_dir/route.spef
-read_spef -corner FF $build_dir/route.spef
+read_db $build_dir/$eco_from.odb
+read_spef -corner SS $build_dir/$eco_from.spef
+read_spef -corner FF $build_dir/$eco_from.spef
 set ::clock_tree_built 1
 read_sdc flow/sdc/${level}_func.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-report_timing_summary $report_dir/eco_start.txt
+report_timing_summary $report_dir/${eco_to}_start.txt
 
 # Count the cells and their SLVT share
 proc slvt_share {} {
@@ -146,27 +154,7 @@ if {$eco_repair && ($func_misses || $shift_misses || $slew_misses || [llength $w
   set split 0
   foreach leaf $wide_leaves {
     lassign $leaf net points
-    set clusters {}
-    foreach point [lsort -real -index 1 $points] {
-      lassign $point iterm x y
-      set placed 0
-      for {set index 0} {$index < [llength $clusters]} {incr index} {
-        lassign [lindex $clusters $index] xmin ymin xmax ymax members
-        set xmin [expr {min($xmin, $x)}]
-        set ymin [expr {min($ymin, $y)}]
-        set xmax [expr {max($xmax, $x)}]
-        set ymax [expr {max($ymax, $y)}]
-        if {$xmax - $xmin + $ymax - $ymin <= $clock_leaf_span} {
-          lset clusters $index [list $xmin $ymin $xmax $ymax [concat $members [list $iterm]]]
-          set placed 1
-          break
-        }
-      }
-      if {!$placed} {
-        lappend clusters [list $x $y $x $y [list $iterm]]
-      }
-    }
-    foreach cluster $clusters {
+    foreach cluster [group_by_place $points $clock_leaf_span] {
       lassign $cluster xmin ymin xmax ymax members
       set pins [lmap iterm $members {dict get $clock_pins $iterm}]
       insert_buffer -buffer_cell $clock_leaf_buffer -net [get_full_name [get_nets -of_objects [lindex $pins 0]]] -load_pins $pins \
@@ -253,7 +241,7 @@ if {$eco_repair && ($func_misses || $shift_misses || $slew_misses || [llength $w
   # The router can stop with DRT-1231 at a pin beside a new cell that it had
   # reached before. The second pass unroutes every net of the cells within
   # 2 um of a new or resized cell.
-  set violations $report_dir/eco_route_drc.rpt
+  set violations $report_dir/${eco_to}_route_drc.rpt
   if {[catch {detailed_route -output_drc $violations -droute_end_iter $route_iterations -verbose 1} message]} {
     puts "detailed routing stopped: $message"
     set near [ord::microns_to_dbu 2.0]
@@ -282,6 +270,6 @@ if {$eco_repair && ($func_misses || $shift_misses || $slew_misses || [llength $w
   puts "router violations after the repair: [router_markers $violations]"
 }
 
-write_db $build_dir/eco.odb
-report_timing_summary $report_dir/eco_timing.txt
-report_runtime "timing repair on the routed layout"
+write_db $build_dir/$eco_to.odb
+report_timing_summary $report_dir/${eco_to}_timing.txt
+report_runtime "timing repair on the routed layout, $eco_from to $eco_to"

@@ -604,3 +604,69 @@ Pictures
 
 The picture above is the routed top of this run, and
 ``runs/images/rvu_lane_final.png`` the partition's.
+
+A second round of the routed repair
+-----------------------------------
+
+After the clean run, main's routed repair runs in two rounds at both levels.
+The first round is the routed repair as before, from ``route.odb`` and its
+extraction to ``eco1.odb``. ``flow/extract.tcl`` then extracts ``eco1.odb``
+in a session of its own, and the second round runs the same script from
+``eco1.odb`` with that extraction to ``eco.odb``. A round with nothing within
+its margins routes nothing. The cause it removes: a round times its rerouted
+layout with the parasitics extracted before it, and in the clean run the
+top's first round read +10.1 ps of hold after its route where the final
+extraction read +6.6 ps.
+
+It was measured only as a continuation of the clean run, not in a clean run
+of its own. A copy of the clean run's build folder was taken, the top's
+first-round database was taken as ``eco1.odb``, and ``make -o
+build/rvu_lane/eco.odb top`` ran the top's extraction, second round, final
+database, GDS and timing reports with the two rounds applied to
+``dde2f1c`` (the grouping procedure below was added after it). The
+partition was not run again. The second round read the same slacks as the
+clean run's final report (+23.2 ps of setup at SS, +6.6 ps of hold at FF),
+found 11 endpoints within its 10 ps hold margin, inserted 11 hold buffers and
+routed the top again in 26 min.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Figure (top)
+     - Clean run
+     - Second round
+   * - Setup at SS, hold at FF (ps, final report)
+     - +23.2, +6.6
+     - +24.7, +9.7
+   * - Flat timing, worst setup and hold (ps)
+     - +25.5, +6.6
+     - +25.5, +10.6
+   * - Hold buffers
+     - 1,363
+     - 1,374
+
+The top's sign-off on that continuation (``signoff run signoff/rvu_top.toml``
+with its own ``--out``, no ``--record``) gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS rvu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with setup +24.7 ps and hold +9.7 ps, and the figures within the record's
+tolerance of the release's ``runs/signoff.csv``. Its first try failed
+``levels`` and ``record``, since the copied folder lacked the partition's
+sign-off run and the clone's ``runs/signoff.csv`` was the first build's; it
+passed once both were copied in. The second round thus lifts the top's hold
+above release 1.1's +7.0 ps at the cost of 11 hold buffers, but it is not in
+the release's databases, and a clean run of it is still to be made. The
+continuation also ran ``scripts/flat_timing.sh`` (the table above); the rest of
+``make own`` and ``make views`` were not run on it.
+
+The same commit moves the grouping by place that the top's hubs and the
+routed repair's leaf split both used into one procedure,
+``group_by_place`` in ``flow/settings/openroad.tcl``. The top's tree stage,
+run from the clean run's scan database with the old and the new scripts,
+gave the same log and the same database byte for byte, and on the clean
+run's routed top the procedure grouped the registers of all 302 clock nets
+as the old loop did.

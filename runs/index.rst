@@ -235,6 +235,15 @@ placement. Hold, overflow and DRC columns stay empty until routing.
      - 0
      - 0
      - 1,363 hold buffers
+   * - :doc:`hold_buffers`
+     - rvu_top
+     - GDS, second routed-repair round on a copy of that run, sign-off PASS
+     - +24.7
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 1,374 hold buffers
 
 .. toctree::
    :maxdepth: 1

@@ -107,6 +107,37 @@ proc bus {pattern} {
 }
 
 # Report the run time of the stage
+# Group points {item x y} by place, from the least x up
+# A point joins the first group whose x and y spans, added, stay within the
+# diameter with it, and which holds fewer than size points (0: no limit).
+# Each group is {xmin ymin xmax ymax items}.
+proc group_by_place {points diameter {size 0}} {
+  set groups {}
+  foreach point [lsort -real -index 1 $points] {
+    lassign $point item x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] xmin ymin xmax ymax items
+      if {$size > 0 && [llength $items] >= $size} {
+        continue
+      }
+      set xmin [expr {min($xmin, $x)}]
+      set ymin [expr {min($ymin, $y)}]
+      set xmax [expr {max($xmax, $x)}]
+      set ymax [expr {max($ymax, $y)}]
+      if {$xmax - $xmin + $ymax - $ymin <= $diameter} {
+        lset groups $index [list $xmin $ymin $xmax $ymax [concat $items [list $item]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y $x $y [list $item]]
+    }
+  }
+  return $groups
+}
+
 proc report_runtime {stage} {
   puts [format "%s finished in %.1f min" $stage [expr {([clock milliseconds] - $::stage_start) / 60000.0}]]
 }

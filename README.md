@@ -78,7 +78,11 @@ Open:
   floor that release 1.1 set (`signoff/pending`, row `hold_slack`). The
   routed repair kept 10 ps of margin, but it times its rerouted layout with
   the parasitics extracted before its repair, and the final extraction read
-  3.5 ps less.
+  3.5 ps less. Since the release, main's routed repair runs a second round
+  from an extraction of the first. On a continuation of the clean run (the
+  top alone, from its first round) it put in 11 hold buffers and lifted the
+  top's hold to +9.7 ps with `SIGNOFF PASS`; no clean run of it was made
+  (runs/hold_buffers.rst, "A second round of the routed repair").
 * A rebuild does not repeat the databases. The installed OpenROAD's
   `optimize_mirroring` at the end of the tree stage mirrored 5,884 or 5,885
   instances in two runs from the same scan database, and every later stage
@@ -94,7 +98,7 @@ Open:
 * Mutant survivors of the sign-off command's draw remain, each caught by the
   activity bench (doc/verification.rst).
 
-Release 1.2 (doc/release.rst) is taken from this run.
+Release 1.2 (doc/release.rst) is taken from this run, at commit `5ce437a`.
 
 ## Using it
 
