@@ -86,9 +86,9 @@ Open:
 * A rebuild does not repeat the databases. The installed OpenROAD's
   `optimize_mirroring` at the end of the tree stage mirrored 5,884 or 5,885
   instances in two runs from the same scan database, and every later stage
-  differs from there; the first build of release 1.2 and its clean run differ
-  so by 16 hold buffers in the partition and 83 at the top
-  (runs/hold_buffers.rst, "The tree stage is not repeatable").
+  differs from there; the partition of the first build of release 1.2 and
+  that of its clean run, built by the same scripts, differ so by 16 hold
+  buffers (runs/hold_buffers.rst, "The tree stage is not repeatable").
 * Design review rows 19 and 20: the top's request paths take more than the
   partition's 600 ps budget gives them (as in release 1.1), and under the
   top's 20 ps lead the earliest requests reach a partition some 7 ps before
