@@ -31,6 +31,7 @@ def trace_level(path, module_name, cells, partition):
 
     flops = []
     partitions = 0
+    spare_gates = []
     for instance in module.instances:
         if instance.cell_type == partition:
             partitions += 1
@@ -45,9 +46,14 @@ def trace_level(path, module_name, cells, partition):
                 drivers[nets.find(bit)] = ("cell", instance, cell, pin)
         if cell.is_flop:
             flops.append((instance, cell))
+        if cell.is_clock_gate and netlist.is_spare(instance):
+            spare_gates.append(instance.name)
 
-    gated = 0
+    counts = {"flops": 0, "gated": 0, "spare_flops": 0, "spare_gated": 0, "spare_gates": len(spare_gates),
+              "partitions": partitions}
     roots = collections.Counter()
+    spare_roots = collections.Counter()
+    behind_spare_gates = collections.Counter()
     examples = {}
     for instance, cell in flops:
         if len(cell.clock_pins) != 1 or cell.clock_pins[0] not in instance.pins:
@@ -64,6 +70,8 @@ def trace_level(path, module_name, cells, partition):
             _, source, source_cell, _ = driver
             if source_cell.is_clock_gate:
                 root = "gate"
+                if netlist.is_spare(source):
+                    behind_spare_gates[source.name] += 1
                 break
             kind = source_cell.buffer_kind()
             if kind is None:
@@ -73,12 +81,17 @@ def trace_level(path, module_name, cells, partition):
             stages += 1
             if stages > 1000:
                 raise netlist.ParseError(f"{path}: clock loop behind {instance.name}")
+
+        # Keep the spare flops out of the share, counted apart
+        spare = netlist.is_spare(instance)
+        prefix = "spare_" if spare else ""
+        counts[prefix + "flops"] += 1
         if root == "gate":
-            gated += 1
+            counts[prefix + "gated"] += 1
         else:
-            roots[root] += 1
-            examples.setdefault(root, instance.name)
-    return len(flops), gated, roots, examples, partitions
+            (spare_roots if spare else roots)[root] += 1
+            examples.setdefault((spare, root), instance.name)
+    return counts, roots, spare_roots, examples, behind_spare_gates
 
 
 def share(gated, flops):
@@ -105,23 +118,37 @@ def main():
     print()
     print(f"{'level':<28} {'flops':>8} {'gated':>8} {'share %':>8}")
     rows = [("rvu_lane", lane), ("rvu_top own", top)]
-    for label, (flops, gated, _, _, _) in rows:
-        print(f"{label:<28} {flops:8d} {gated:8d} {share(gated, flops):8.1f}")
-    partitions = top[4]
-    total_flops = top[0] + partitions * lane[0]
-    total_gated = top[1] + partitions * lane[1]
-    total = share(total_gated, total_flops)
-    print(f"{f'total, {partitions} partitions':<28} {total_flops:8d} {total_gated:8d} {total:8.1f}")
+    for label, (counts, _, _, _, _) in rows:
+        print(f"{label:<28} {counts['flops']:8d} {counts['gated']:8d} {share(counts['gated'], counts['flops']):8.1f}")
+    partitions = top[0]["partitions"]
+    totals = {key: top[0][key] + partitions * lane[0][key]
+              for key in ("flops", "gated", "spare_flops", "spare_gated", "spare_gates")}
+    total = share(totals["gated"], totals["flops"])
+    print(f"{f'total, {partitions} partitions':<28} {totals['flops']:8d} {totals['gated']:8d} {total:8.1f}")
 
-    for label, (_, _, roots, examples, _) in rows:
+    # Report the spares apart from the share
+    print()
+    print(f"Spare cells (names beginning {netlist.SPARE_PREFIX}) are left out of the share. Spare flops are traced")
+    print("like the others, and a spare clock gate must clock no flop.")
+    print(f"{'spares':<28} {'flops':>8} {'gated':>8} {'gates':>8}")
+    for label, counts in (("rvu_lane", lane[0]), ("rvu_top own", top[0]), (f"total, {partitions} partitions", totals)):
+        print(f"{label:<28} {counts['spare_flops']:8d} {counts['spare_gated']:8d} {counts['spare_gates']:8d}")
+
+    for label, (_, roots, spare_roots, examples, _) in rows:
         for root, count in roots.most_common():
-            print(f"{label}: {count} flops clocked from {root} without a gate, such as {examples[root]}")
+            print(f"{label}: {count} flops clocked from {root} without a gate, such as {examples[(False, root)]}")
+        for root, count in spare_roots.most_common():
+            print(f"{label}: {count} spare flops clocked from {root} without a gate, such as {examples[(True, root)]}")
 
     failures = []
     if partitions != 4:
         failures.append(f"the top holds {partitions} partitions, not 4")
-    if lane[0] == 0 or top[0] == 0:
+    if lane[0]["flops"] == 0 or top[0]["flops"] == 0:
         failures.append("a level has no flops")
+    for label, (_, _, _, _, behind_spare_gates) in rows:
+        for gate, count in behind_spare_gates.items():
+            print(f"{label}: spare clock gate {gate} clocks {count} flops")
+            failures.append(f"{label} spare clock gate {gate} clocks {count} flops")
     if total < arguments.target:
         failures.append(f"total at {total:.1f}%")
     if failures:

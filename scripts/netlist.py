@@ -8,6 +8,7 @@ FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 LIB_DIR = os.path.join(FLOW_HOME, "platforms/asap7/lib/NLDM")
 MACRO_NAMES = ("fakeregfile_128x64", "fakeram_256x128")
 CELL_SUFFIX = re.compile(r"^(?P<base>.+)_ASAP7_75t_(?P<flavour>L|R|SL|SRAM)$")
+SPARE_PREFIX = "spare_"
 
 
 class ParseError(Exception):
@@ -138,6 +139,11 @@ def kit_cells(corner="TT"):
             raise ParseError(f"{name}.lib has no cell {name}")
         base_cells[name] = macro[name]
     return base_cells
+
+
+def is_spare(instance):
+    # Spare cells of the placement are named spare_GROUP_KIND_N
+    return instance.name.startswith(SPARE_PREFIX)
 
 
 def lookup(cells, cell_type):

@@ -60,11 +60,19 @@ def check_level(path, module_name, cells):
             input_ports[nets.find(name)] = name
     if SCAN_ENABLE not in input_ports.values():
         raise netlist.ParseError(f"{path}: no input port {SCAN_ENABLE}")
+    loads = loaded_nets(module, cells, nets)
     checked = 0
     wrong = []
+    gates = 0
+    spare_flops = 0
+    spare_gates = []
     for instance in module.instances:
+        cell = netlist.lookup(cells, instance.cell_type)
         if instance.cell_type.startswith("SDF"):
             pin = "SE"
+        elif cell is not None and cell.is_clock_gate and "SE" in cell.pins:
+            pin = "SE"
+            gates += 1
         elif instance.cell_type == PARTITION:
             pin = SCAN_ENABLE
         else:
@@ -74,12 +82,49 @@ def check_level(path, module_name, cells):
             continue
         source = source_of(instance.pins[pin][0], drivers, nets, cells, input_ports)
         checked += 1
+        spare = netlist.is_spare(instance)
+        if spare and instance.cell_type.startswith("SDF"):
+            spare_flops += 1
+
+        # Accept a tied-low test enable on a spare clock gate that drives nothing
+        # Its clock output is open, so no register can see it, and an ECO that
+        # takes the gate into use must move SE onto scan_en, which this check
+        # then demands.
+        if spare and cell is not None and cell.is_clock_gate and tied_low(source) and not any(
+                nets.find(bit) in loads for bit in instance.pins.get(cell.gate_output_pin or "GCLK", [])):
+            spare_gates.append(instance.name)
+            continue
         if source != ("port", SCAN_ENABLE):
             wrong.append(f"{instance.name}/{pin} is driven from {source[0]} {source[1]}")
-    print(f"{module_name}: {checked} scan enable pins traced, {len(wrong)} not driven from {SCAN_ENABLE} through buffers")
+    print(f"{module_name}: {checked} scan enable pins traced ({gates} at clock gates), {len(wrong)} not driven from {SCAN_ENABLE} through buffers")
+    print(f"{module_name}: spare scan flops {spare_flops}, traced like the others; "
+          f"spare clock gates with SE tied low and GCLK open {len(spare_gates)}, accepted")
     for line in wrong[:10]:
         print(f"  {line}")
     return checked, wrong
+
+
+def loaded_nets(module, cells, nets):
+    # Collect the nets that reach a cell input, a partition or an output port
+    loads = set()
+    for instance in module.instances:
+        cell = netlist.lookup(cells, instance.cell_type)
+        for pin, bits in instance.pins.items():
+            if cell is None or cell.pins.get(pin) != "output":
+                loads.update(nets.find(bit) for bit in bits)
+    for name, kind in module.ports.items():
+        if kind == "output":
+            if name in module.ranges:
+                msb, lsb = module.ranges[name]
+                step = -1 if msb >= lsb else 1
+                loads.update(nets.find(f"{name}[{index}]") for index in range(msb, lsb + step, step))
+            else:
+                loads.add(nets.find(name))
+    return loads
+
+
+def tied_low(source):
+    return source[0] == "cell" and source[1].split("(")[-1].startswith("TIELO")
 
 
 def main():
@@ -102,8 +147,8 @@ def main():
     if failures:
         print(f"FAIL scan enable: {'; '.join(failures)}")
         return 1
-    print(f"PASS scan enable: every scan flop and partition takes {SCAN_ENABLE} through buffers alone, "
-          "so no scan input reaches a register while it is held at 0")
+    print(f"PASS scan enable: every scan flop, clock gate and partition takes {SCAN_ENABLE} through buffers alone, "
+          "spare clock gates with an open output aside, so no scan input reaches a register while it is held at 0")
     return 0
 
 

@@ -76,11 +76,17 @@ def check_names(level, chains, modules, lane_modules, path):
             if not known:
                 raise CheckError(f"chain {bit}: {end} flop {name} is not a scan flop of the netlist")
 
-    # Count the scan flops that the chains must hold
-    lane_flops = sum(1 for instance in lane_modules["rvu_lane"].instances if instance.cell_type.startswith("SDFH"))
-    flops = sum(1 for instance in module.instances if instance.cell_type.startswith("SDFH"))
-    flops += lane_flops * sum(1 for instance in module.instances if instance.cell_type == "rvu_lane")
-    return width, flops
+    # Count the scan flops that the chains must hold, spares included
+    def scan_flops(instances):
+        flops = [instance for instance in instances if instance.cell_type.startswith("SDFH")]
+        return len(flops), sum(1 for instance in flops if netlist.is_spare(instance))
+
+    lane_flops, lane_spares = scan_flops(lane_modules["rvu_lane"].instances)
+    flops, spares = scan_flops(module.instances)
+    partitions = sum(1 for instance in module.instances if instance.cell_type == "rvu_lane")
+    flops += lane_flops * partitions
+    spares += lane_spares * partitions
+    return width, flops, spares
 
 
 def cell_models(build):
@@ -234,9 +240,10 @@ def shift_level(level, arguments, cells):
         level_path = arguments.top
         level_modules = netlist.read_netlist(arguments.top)
         netlists.append((arguments.top, level_modules))
-    width, flops = check_names(level, chains, level_modules, lane_modules, level_path)
+    width, flops, spares = check_names(level, chains, level_modules, lane_modules, level_path)
     listed = sum(chain["length"] for chain in chains.values())
     print(f"{level}: {width} chains of {listed} flops listed in {chain_list}, {flops} scan flops in the netlist")
+    print(f"{level}: spare scan flops {spares}, counted among the scan flops, so the chains must hold them")
 
     stubs = physical_cells(directory, netlists, cells)
     sources = cells + [stubs] + list(MACRO_MODELS) + [path for path, _ in netlists] + [HARNESS]

@@ -18,6 +18,7 @@ def count_level(path, module_name, partition):
     modules = netlist.read_netlist(path)
     module = netlist.top_module(modules, module_name, path)
     flavours = collections.Counter()
+    spares = collections.Counter()
     physical = 0
     partitions = 0
     for instance in module.instances:
@@ -25,13 +26,15 @@ def count_level(path, module_name, partition):
         if match:
             if PHYSICAL.match(match.group("base")):
                 physical += 1
+            elif netlist.is_spare(instance):
+                spares[match.group("flavour")] += 1
             else:
                 flavours[match.group("flavour")] += 1
         elif instance.cell_type == partition:
             partitions += 1
         elif instance.cell_type not in netlist.MACRO_NAMES:
             raise netlist.ParseError(f"{path}: unknown cell {instance.cell_type} ({instance.name})")
-    return flavours, physical, partitions
+    return flavours, physical, partitions, spares
 
 
 def main():
@@ -55,6 +58,11 @@ def main():
         total[flavour] += count
     for flavour, count in lane[0].items():
         total[flavour] += partitions * count
+    spares = collections.Counter()
+    for flavour, count in top[3].items():
+        spares[flavour] += count
+    for flavour, count in lane[3].items():
+        spares[flavour] += partitions * count
 
     print()
     print("Taps, fill and decap cells are left out; tie cells and clock gates count.")
@@ -69,6 +77,13 @@ def main():
               f"{shares[label]:7.1f} {physical:9d}")
         if flavours["SRAM"]:
             print(f"{label}: {flavours['SRAM']} cells of the SRAM flavour are counted as non-SLVT")
+
+    # Report the spares apart, outside the share
+    print()
+    print(f"Spare cells (names beginning {netlist.SPARE_PREFIX}) are left out of the cells and the share above.")
+    print(f"{'spares':<28} {'cells':>8} {'LVT':>7} {'RVT':>7} {'SLVT':>7}")
+    for label, flavours in (("rvu_lane", lane[3]), ("rvu_top own", top[3]), (f"total, {partitions} partitions", spares)):
+        print(f"{label:<28} {sum(flavours.values()):8d} {flavours['L']:7d} {flavours['R']:7d} {flavours['SL']:7d}")
 
     total_share = shares[rows[2][0]]
     failures = []
