@@ -27,13 +27,15 @@ proc master_area {inst} {
   return [expr {double([$master getWidth]) * [$master getHeight] / ($::dbu * $::dbu)}]
 }
 
-# Count placed standard cells, taps and ties included, fill left out
+# Count placed standard cells, taps, ties and spares included, fill left out
 # Memory macros and partition instances are counted together as macros.
 puts "counting the placed instances"
 set placed 0
 set macros 0
 set cell_area 0.0
 set hold_buffers 0
+set spares 0
+set spare_area 0.0
 foreach inst [$block getInsts] {
   if {[string match hold* [$inst getName]]} {
     incr hold_buffers
@@ -48,6 +50,10 @@ foreach inst [$block getInsts] {
   }
   incr placed
   set cell_area [expr {$cell_area + [master_area $inst]}]
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + [master_area $inst]}]
+  }
 }
 
 # Walk each clock from its port to the clock pins of its sinks
@@ -56,6 +62,7 @@ foreach inst [$block getInsts] {
 puts "walking the clock trees"
 set tree_cells {}
 set clock_gates {}
+set spare_gates {}
 foreach clock [all_clocks] {
   set nets {}
   foreach source [get_property $clock sources] {
@@ -74,6 +81,9 @@ foreach clock [all_clocks] {
         dict set tree_cells $name [master_area [sta::sta_to_db_inst $cell]]
       } elseif {[get_property $cell is_clock_gate]} {
         dict set clock_gates $name [get_name $clock]
+        if {[string match spare_* $name]} {
+          dict set spare_gates $name 1
+        }
       } elseif {[get_property $pin is_clock]} {
         continue
       } else {
@@ -120,12 +130,18 @@ foreach corner {SS FF} {
 }
 
 # Report the figures
+# Spare cells count in the placed instances and the cell area, and spare
+# clock gates, which clock no register, stay out of the clock gates.
+puts "spare cells are in placed_instances and cell_area_um2, spare clock gates are not in clock_gates"
 puts "figure placed_instances $placed"
+puts "figure spare_instances $spares"
 puts "figure macros $macros"
 puts [format "figure cell_area_um2 %.2f" $cell_area]
+puts [format "figure spare_area_um2 %.2f" $spare_area]
 puts "figure hold_buffers $hold_buffers"
 puts "figure clock_tree_cells [dict size $tree_cells]"
-puts "figure clock_gates [dict size $clock_gates]"
+puts "figure clock_gates [expr {[dict size $clock_gates] - [dict size $spare_gates]}]"
+puts "figure spare_clock_gates [dict size $spare_gates]"
 puts [format "figure clock_tree_area_um2 %.2f" $tree_area]
 foreach corner {SS FF} {
   set times [dict get $arrivals $corner]

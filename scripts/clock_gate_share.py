@@ -130,7 +130,7 @@ def main():
     print()
     print(f"Spare cells (names beginning {netlist.SPARE_PREFIX}) are left out of the share. Spare flops are traced")
     print("like the others, and a spare clock gate must clock no flop.")
-    print(f"{'spares':<28} {'flops':>8} {'gated':>8} {'gates':>8}")
+    print(f"{'spares':<28} {'flops':>8} {'gated':>8} {'gates':>8}  (gates: spare clock gates)")
     for label, counts in (("rvu_lane", lane[0]), ("rvu_top own", top[0]), (f"total, {partitions} partitions", totals)):
         print(f"{label:<28} {counts['spare_flops']:8d} {counts['spare_gated']:8d} {counts['spare_gates']:8d}")
 

@@ -107,17 +107,29 @@ foreach inst [[ord::get_db_block] getInsts] {
   dict incr counts [cause $path [point_kind [get_property $path startpoint]] [point_kind [get_property $path endpoint]]]
 }
 
-# Count the flops
+# Count the flops, spares apart
+# Spare flops have no functional paths, so they stay out of the flops that
+# the hold buffers are set against.
 set flops 0
+set spare_flops 0
+set spares 0
 foreach inst [[ord::get_db_block] getInsts] {
+  set spare [string match spare_* [$inst getName]]
+  incr spares $spare
   if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-    incr flops
+    if {$spare} {
+      incr spare_flops
+    } else {
+      incr flops
+    }
   }
 }
 
 # Report the counts
 puts [format "hold buffers in %s %s: %d for %d flops (%.2f a flop)" $level $database $total $flops \
   [expr {double($total) / $flops}]]
+puts [format "  spare cells %d, none counted as hold buffers, and %d spare flops left out of the flops" \
+  $spares $spare_flops]
 foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing $counts] {
   puts [format "  %-40s %6d" $name $count]
 }

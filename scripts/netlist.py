@@ -142,7 +142,7 @@ def kit_cells(corner="TT"):
 
 
 def is_spare(instance):
-    # Spare cells of the placement are named spare_GROUP_KIND_N
+    # Tell a spare cell by the prefix of its name
     return instance.name.startswith(SPARE_PREFIX)
 
 

@@ -340,7 +340,9 @@ def main():
         if failures:
             for failure in failures:
                 print(f"{level}: {failure}")
-            verdicts.append((level, f"{len(failures)} of {width} chains wrong"))
+            wrong = sum(1 for failure in failures if failure.startswith("chain "))
+            others = [failure for failure in failures if not failure.startswith("chain ")]
+            verdicts.append((level, ", ".join([f"{wrong} of {width} chains wrong"] + others)))
         else:
             print(f"{level}: all {width} chains shift as listed, longest {longest} flops")
             verdicts.append((level, None))

@@ -2,9 +2,9 @@
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-function ci-flow ci-views ci-early ci-floorplan
+.PHONY: ci ci-function ci-flow ci-views ci-early ci-floorplan ci-cases
 
-ci: ci-function activity ci-flow ci-early ci-floorplan
+ci: ci-function activity ci-flow ci-early ci-floorplan ci-cases
 	@echo "ci: all steps passed"
 
 # Bench and mutants at both levels
@@ -42,6 +42,10 @@ ci-floorplan: ci-flow
 	else \
 	  grep -E "FAIL" build/ci/broken_lane.log; echo "ci: the floorplan check failed the planted bad floorplan, as it must"; \
 	fi
+
+# Own checks on small netlists with spare cells, passing and failing cases
+ci-cases:
+	tests/cases/check_cases.sh
 
 # Clock gate and memory activity on the RTL (about a minute)
 .PHONY: activity

@@ -1,0 +1,37 @@
+// Partition netlist whose gated share and SLVT share meet their targets only with the spares counted
+module rvu_lane (clk, scan_en, scan_in, scan_out);
+  input clk;
+  input scan_en;
+  input [0:0] scan_in;
+  output [0:0] scan_out;
+  wire enable;
+  wire high;
+  wire gated_clk;
+  wire spare_gclk;
+  wire low;
+  wire [8:0] q;
+  wire spare_q;
+  BUFx2_ASAP7_75t_SL enable_buffer (.A(scan_en), .Y(enable));
+  TIEHIx1_ASAP7_75t_R tie (.H(high));
+  ICGx2_ASAP7_75t_R u_gate (.CLK(clk), .ENA(high), .SE(enable), .GCLK(gated_clk));
+  SDFHx1_ASAP7_75t_SL stage0 (.CLK(gated_clk), .D(q[0]), .SE(enable), .SI(scan_in[0]), .QN(q[0]));
+  SDFHx1_ASAP7_75t_SL stage1 (.CLK(gated_clk), .D(q[1]), .SE(enable), .SI(q[0]), .QN(q[1]));
+  SDFHx1_ASAP7_75t_SL stage2 (.CLK(gated_clk), .D(q[2]), .SE(enable), .SI(q[1]), .QN(q[2]));
+  SDFHx1_ASAP7_75t_L stage3 (.CLK(gated_clk), .D(q[3]), .SE(enable), .SI(q[2]), .QN(q[3]));
+  SDFHx1_ASAP7_75t_L stage4 (.CLK(gated_clk), .D(q[4]), .SE(enable), .SI(q[3]), .QN(q[4]));
+  SDFHx1_ASAP7_75t_L stage5 (.CLK(gated_clk), .D(q[5]), .SE(enable), .SI(q[4]), .QN(q[5]));
+  SDFHx1_ASAP7_75t_L stage6 (.CLK(gated_clk), .D(q[6]), .SE(enable), .SI(q[5]), .QN(q[6]));
+  SDFHx1_ASAP7_75t_L stage7 (.CLK(gated_clk), .D(q[7]), .SE(enable), .SI(q[6]), .QN(q[7]));
+  SDFHx1_ASAP7_75t_L stage8 (.CLK(clk), .D(q[8]), .SE(enable), .SI(q[7]), .QN(q[8]));
+  TIELOx1_ASAP7_75t_R spare_bank0_tielo (.L(low));
+  TIEHIx1_ASAP7_75t_R spare_bank0_tiehi (.H());
+  NAND2x1_ASAP7_75t_R spare_bank0_nand2_0 (.A(low), .B(low), .Y());
+  NOR2x1_ASAP7_75t_R spare_bank0_nor2_0 (.A(low), .B(low), .Y());
+  AOI21x1_ASAP7_75t_R spare_bank0_aoi21_0 (.A1(low), .A2(low), .B(low), .Y());
+  OAI21x1_ASAP7_75t_R spare_bank0_oai21_0 (.A1(low), .A2(low), .B(low), .Y());
+  INVx1_ASAP7_75t_R spare_bank0_inv1_0 (.A(low), .Y());
+  BUFx2_ASAP7_75t_R spare_bank0_buf2_0 (.A(low), .Y());
+  ICGx2_ASAP7_75t_R spare_bank0_icg (.CLK(clk), .ENA(low), .SE(low), .GCLK(spare_gclk));
+  SDFHx1_ASAP7_75t_L spare_bank0_sdfh_0 (.CLK(spare_gclk), .D(low), .SE(enable), .SI(q[8]), .QN(spare_q));
+  assign scan_out[0] = spare_q;
+endmodule
