@@ -74,12 +74,16 @@ foreach {name ends} $named_paths {
 puts [exec grep -E "^(worst slack|tns)" $timing]
 
 # Count the placed cells and the utilization of the core
+# Spare cells count in the cells and their area, but not as buffers or in the
+# SLVT share, as in the own SLVT check.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cells 0
 set buffers 0
 set slvt 0
+set spares 0
 set cell_area 0.0
+set spare_area 0.0
 set used_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -90,6 +94,11 @@ foreach inst [$block getInsts] {
   }
   incr cells
   set cell_area [expr {$cell_area + $area}]
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    set spare_area [expr {$spare_area + $area}]
+    continue
+  }
   if {[string match BUF* [$master getName]]} {
     incr buffers
   }
@@ -103,9 +112,11 @@ set report [open $report_dir/place_cells.txt w]
 puts $report [format "%-24s %8d" "cells" $cells]
 puts $report [format "%-24s %8d" "buffers" $buffers]
 puts $report [format "%-24s %8d" "cells without buffers" [expr {$cells - $buffers}]]
-puts $report [format "%-24s %8.1f" "SLVT share (%)" [expr {100.0 * $slvt / $cells}]]
+puts $report [format "%-24s %8.1f" "SLVT share (%)" [expr {100.0 * $slvt / ($cells - $spares)}]]
 puts $report [format "%-24s %8.0f" "cell area (um2)" $cell_area]
 puts $report [format "%-24s %8.1f" "utilization (%)" [expr {100.0 * $used_area / $core_area}]]
+puts $report [format "%-24s %8d" "spare cells" $spares]
+puts $report [format "%-24s %8.0f" "spare area (um2)" $spare_area]
 close $report
 puts [exec cat $report_dir/place_cells.txt]
 report_runtime placement
