@@ -58,6 +58,13 @@ is printed for the partition, for the top's own flops, and for the whole
 design with every partition instance of the top counted. The whole design is
 judged.
 
+Spare cells, whose instance names begin with ``spare_``, are left out of the
+share. The spare flops are clocked behind existing gates, so counting them
+would raise the share without gating any logic. They are traced like the
+other flops, and a second table gives, for each level and the whole design,
+the spare flops, how many of them are gated and the spare clock gates. A spare
+clock gate has its output open, and one that clocks a flop fails the run.
+
 SLVT cells
 ----------
 
@@ -66,6 +73,10 @@ flavour, from the suffix of the cell name (``_L``, ``_R``, ``_SL``). Taps,
 fill and decap cells are left out. Tie cells and clock gates count. Macros and
 partition instances are not standard cells. Each level and the whole design
 must stay at or below 32%.
+
+Spare cells (names beginning with ``spare_``) are left out of the count and
+the share, because the RVT and LVT spares would otherwise dilute the share.
+They are printed apart, by flavour, for each level and the whole design.
 
 Four-state reset
 ----------------
@@ -162,6 +173,11 @@ cells that drive or load a macro pin take that pin's capacitance or slew from
 the typical-only views, so the script also prints their power (``beside``),
 which bounds the part of the cell figures that rests on those views.
 
+Spare cells stay in the cell power of every level and load, and so in the
+ratios, because their leakage and the clock pins of the spare flops and gates
+draw power in the layout. The ``spares`` column gives their power, and the
+script names how many spare cells the design holds.
+
 The run fails when a bench run fails on the netlist, when the activity covers
 less than 95% of pins, when a driver with loads has no parasitics or only
 part of them, when a figure of the report is missing, is not a number or is
@@ -255,9 +271,17 @@ Scan enable in functional mode
 ------------------------------
 
 ``scan_functional.py`` reads the final netlist of each level and follows the
-``SE`` pin of every scan flop, and the ``scan_en`` pin of every partition,
-back through buffers to its source. Each must reach the level's ``scan_en``
-port and no other net. Functional mode holds ``scan_en`` at 0 by case
+``SE`` pin of every scan flop and clock gate, and the ``scan_en`` pin of every
+partition, back through buffers to its source. Each must reach the level's
+``scan_en`` port and no other net. Spare flops are stitched on the chains and
+are checked like the others.
+
+A spare clock gate has ``SE`` and ``ENA`` tied low and ``GCLK`` open. Its
+``SE`` is accepted from a tie-low cell as long as ``GCLK`` drives nothing,
+because no register can then see the gate. A spare gate whose output has been
+connected must take ``scan_en`` like any other gate, and a gate that is not a
+spare never passes with a tied enable. The script prints, for each level, the
+spare scan flops and the spare gates that it accepted. Functional mode holds ``scan_en`` at 0 by case
 analysis, and an SDFH with ``SE`` at 0 takes ``D``, so this is the proof
 behind the functional constraints' cut of setup from ``scan_in`` (OpenSTA
 times the SI checks even though their Liberty condition on ``SE`` is false).
@@ -269,9 +293,14 @@ partition of two scan flops whose second enable is tied low:
 
 .. code-block:: text
 
-   rvu_lane: 2 scan enable pins traced, 1 not driven from scan_en through buffers
+   rvu_lane: 2 scan enable pins traced (0 at clock gates), 1 not driven from scan_en through buffers
+   rvu_lane: spare scan flops 0, traced like the others; spare clock gates with SE tied low and GCLK open 0, accepted
      stage1/SE is driven from cell tie (TIELOx1_ASAP7_75t_R)
    FAIL scan enable: rvu_lane: 1 scan enable pins not driven from scan_en
+
+In ``tests/cases/rvu_lane_gate_enable_tied.v`` the clock gate ``u_gate`` has
+its ``SE`` tied low beside a spare gate with the same tie. The spare gate is
+accepted and ``u_gate`` fails the run.
 
 Scan shift
 ----------
@@ -299,7 +328,9 @@ the number of ones that it unloaded from its random start. A chain whose flops
 all started equal would unload alternating bits, and that fails the run too.
 The chain list must name every scan port of the level, and its first and last
 flops must be scan flops of the netlist. The listed lengths must add up to the
-scan flops of the level, with the partition's counted once for each instance. Give another chain list with
+scan flops of the level, with the partition's counted once for each instance.
+Spare flops are on the chains, so they count among the scan flops, and the
+script prints how many there are. Give another chain list with
 ``--lane-chains`` or ``--top-chains``. ``--seed`` changes the start state, the
 pattern and the functional inputs. The simulations go to
 ``build/scripts/scan/LEVEL/``.
@@ -352,3 +383,61 @@ The run passes when setup and hold WNS of the flat top are at least 0 in both
 modes at both corners. The paths go to ``build/scripts/flat/LEVEL_MODE_CORNER.txt``
 and each session's log and figures beside them. Until the top's final netlist
 and parasitics exist, the script times the partition alone and fails.
+
+Layout reports
+--------------
+
+``make hold-causes`` runs ``scripts/hold_causes.tcl`` on the final database of
+each level. It counts the instances whose names begin with ``hold``, which are
+the flow's hold buffers, and traces the earliest path through each at FF.
+Spare cells are never counted as hold buffers. The flops that the buffers are
+set against leave out the spare flops, which have no functional paths, and the
+line below the count gives the spare cells and spare flops of the level.
+
+``make block-figures`` runs ``scripts/block_figures.tcl`` on the same
+databases. The placed instances and the cell area include the spare cells,
+which ``spare_instances`` and ``spare_area_um2`` give apart. Spare clock gates
+are left out of ``clock_gates`` and given as ``spare_clock_gates``. The spare
+flops are clock sinks, so they count in the insertion delays.
+
+The placement stage writes ``build/LEVEL/reports/place_cells.txt``. Spare
+cells count in its cells and cell area, and in rows of their own, but not in
+the buffers or the SLVT share.
+
+Cases
+-----
+
+``tests/cases/check_cases.sh`` (``make ci-cases``, part of ``make ci``) runs
+the netlist checks on the small netlists of ``tests/cases/`` and compares each
+verdict and one line of its log with the expected ones. The logs go to
+``build/ci/cases/``. The partition ``rvu_lane_spares.v``, a chain of 40 scan
+flops with a spare group stitched into it, and the top ``rvu_top_spares.v``,
+with its own spare group, pass the gated-flop, SLVT, scan enable and scan
+shift checks. The other cases run with the same top and must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Case
+     - Check
+     - Failure
+   * - ``rvu_lane_spares_miscount.v``
+     - clock-gated flops
+     - 8 of 9 flops gated, 89.2% for the design (90.5% with the spare flops
+       counted), and the spare gate clocks the spare flop
+   * - ``rvu_lane_spares_miscount.v``
+     - SLVT cells
+     - 33.3% in the partition (18.2% with the spares counted)
+   * - ``rvu_lane_spares_miscount.v``
+     - scan enable
+     - the spare gate's ``SE`` is tied low while its output clocks a flop
+   * - ``rvu_lane_gate_enable_tied.v``
+     - scan enable
+     - ``SE`` of the clock gate ``u_gate`` is tied low
+   * - ``rvu_lane_scan_enable_tied.v``
+     - scan enable
+     - ``SE`` of the scan flop ``stage1`` is tied low
+   * - ``rvu_lane_spares_chains_short.txt``
+     - scan shift
+     - the chain list of ``rvu_lane_spares.v`` leaves the spare flop out

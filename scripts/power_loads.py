@@ -313,8 +313,13 @@ def analyse(label, saif, corner, spefs, arguments):
     beside = re.search(r"^beside macros (\d+) (\S+)$", text, re.M)
     if not beside:
         raise CheckError(f"{log}: no power of the cells beside the macros")
+    spares = re.search(r"^spare cells (\d+) (\S+) (\S+)$", text, re.M)
+    if not spares:
+        raise CheckError(f"{log}: no power of the spare cells")
     result = {"annotation": share, "lanes": {}, "lane_leakage": {}, "lane_macros": {},
-              "macro": groups["Macro"][3], "beside": milliwatts(beside.group(2), f"{log}, beside macros")}
+              "macro": groups["Macro"][3], "beside": milliwatts(beside.group(2), f"{log}, beside macros"),
+              "spare_cells": int(spares.group(1)), "spares": milliwatts(spares.group(2), f"{log}, spare cells"),
+              "spare_leakage": milliwatts(spares.group(3), f"{log}, spare cells")}
     for lane, (_, _, leakage, total) in lanes.items():
         own = [values for name, values in macros.items() if name.startswith(lane + "/")]
         result["lane_macros"][lane] = sum(values[3] for values in own)
@@ -370,6 +375,9 @@ def write_summary(corner, results, sims, spefs, inputs, arguments):
             stream.write(f"{label} top_mw {result['top']:.6f}\n")
             stream.write(f"{label} top_leakage_mw {result['top_leakage']:.6f}\n")
             stream.write(f"{label} beside_macros_mw {result['beside']:.6f}\n")
+            stream.write(f"{label} spare_cells {result['spare_cells']}\n")
+            stream.write(f"{label} spares_mw {result['spares']:.6f}\n")
+            stream.write(f"{label} spares_leakage_mw {result['spare_leakage']:.6f}\n")
             stream.write(f"{label} macro_mw {result['macro']:.6f}\n")
             stream.write(f"{label} of_full_pct {ratio(result['cells'], results['full']['cells']):.3f}\n")
             for lane in LANES:
@@ -387,13 +395,14 @@ def print_corner(corner, results, sims, spefs):
     print(f"Power in mW at {CORNER_NAMES[corner]}, {source}")
     print(f"{'load':<8} {'bench run':<22} {'window ns':>9} {'bench':>5} {'pins %':>6} {'top own':>8} "
           + " ".join(f"{lane:>7}" for lane in LANES)
-          + f" {'cells':>8} {'leakage':>8} {'beside':>7} {'macros*':>8} {'total*':>8}")
+          + f" {'cells':>8} {'leakage':>8} {'beside':>7} {'spares':>7} {'macros*':>8} {'total*':>8}")
     for label, _ in LOADS:
         result = results[label]
         print(f"{label:<8} {sims[label]['run']:<22} {sims[label]['window']:9.1f} "
               f"{'pass' if sims[label]['passed'] else 'FAIL':>5} {result['annotation']:6.1f} {result['top']:8.3f} "
               + " ".join(f"{result['lanes'][lane]:7.3f}" for lane in LANES)
-              + f" {result['cells']:8.3f} {result['leakage']:8.3f} {result['beside']:7.3f} {result['macro']:8.3f}"
+              + f" {result['cells']:8.3f} {result['leakage']:8.3f} {result['beside']:7.3f} {result['spares']:7.3f}"
+              f" {result['macro']:8.3f}"
               f" {result['cells'] + result['macro']:8.3f}")
     print()
     print(f"{'of full':<8} {'limit':>8} {'top own':>8} " + " ".join(f"{lane:>7}" for lane in LANES) + f" {'design':>8}")
@@ -495,6 +504,9 @@ def main():
     print()
     print("Cells are the standard cells, without macros. Leakage is theirs. Beside is the power of the cells that")
     print("drive or load a macro pin, which rests in part on the macros' typical-only views.")
+    spare_cells = results[corners[0]]["full"]["spare_cells"]
+    print(f"Spares is the power of the {spare_cells} spare cells (names beginning {netlist.SPARE_PREFIX}) of the design,")
+    print("which the cells, the levels, the leakage and the ratios include.")
     print("* estimate: the macros have no characterized power, and their typical-only Liberty views are read at")
     print("  every corner. Sign-off and the drop analysis charge the 51 macros 129 mW instead (2.5 mW per 128x64,")
     print("  4 mW for the 256x128), also an estimate. Neither is in the ratios.")

@@ -109,4 +109,15 @@ dict for {name cell} $beside {
   set beside_power [expr {$beside_power + [lindex [sta::instance_power $cell $scene] 3]}]
 }
 puts [format "beside macros %d %.9e" [dict size $beside] $beside_power]
+
+# Sum the spare cells of both levels, which the cell power includes
+set spares [get_cells -quiet -hierarchical spare_*]
+set spare_power 0.0
+set spare_leakage 0.0
+foreach cell $spares {
+  set power [sta::instance_power $cell $scene]
+  set spare_power [expr {$spare_power + [lindex $power 3]}]
+  set spare_leakage [expr {$spare_leakage + [lindex $power 2]}]
+}
+puts [format "spare cells %d %.9e %.9e" [llength $spares] $spare_power $spare_leakage]
 puts "power report done"

@@ -115,7 +115,7 @@ which is the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make views` | the hand-off views of both levels with their manifest, in `build/handoff/` |
 | `make activity` | the clock gate and memory activity bench on the RTL |
 | `make hold-causes` | the hold buffers of both levels counted by the cause of their earliest path |
-| `make block-figures` | placed instances, cell area, hold buffers, clock-tree cells and insertion delay of both levels |
+| `make block-figures` | placed instances, cell area, spare cells, hold buffers, clock-tree cells and insertion delay of both levels |
 | `make own` | the own scripts on the final netlists, parasitics and databases (doc/signoff_scripts.rst) |
 | `make ci` | the CI suite: bench, coverage and mutants at both levels, the activity bench, the flow through the partition's placement, early sign-off and the floorplan rules |
 | `make formal` | the forwarding proof of the partition (about 20 minutes) |
