@@ -103,6 +103,28 @@ for session in "${sessions[@]}"; do
   done
 done
 
+# Judge the partition pins against their budgets
+# Each top session writes five figures for each of the four partitions.
+for session in "${sessions[@]}"; do
+  [[ $session == rvu_top_* ]] || continue
+  label=$(echo ${session#rvu_top_} | tr _ ' ')
+  echo
+  echo "$label: partition pins against the partition's budgets, ps from its mean clock arrival"
+  count=$(awk '$1 == "budget" || $1 == "budget_skipped"' $out/$session.summary | wc -l)
+  if [ "$count" -ne 20 ]; then
+    failures+=("$count of 20 budget figures in $label")
+  fi
+  awk '$1 == "budget_skipped" { printf "  %-8s %-13s %-19s not timed, setup from the scan inputs is cut in this mode\n", $2, $3, $4 }
+       $1 == "budget" {
+         met = ($6 == "<=") ? ($5 <= $7) : ($5 >= $7)
+         printf "  %-8s %-13s %-19s %8.1f %s %7.1f  %-6s %s\n", $2, $3, $4, $5, $6, $7, met ? "met" : "missed", $8
+       }' $out/$session.summary
+  while read -r partition group figure value limit; do
+    failures+=("$(printf "%s %s %s %.1f ps against %.1f ps in %s" $partition $group $figure $value $limit "$label")")
+  done < <(awk '$1 == "budget" && !(($6 == "<=") ? ($5 <= $7) : ($5 >= $7)) { print $2, $3, $4, $5, $7 }' \
+             $out/$session.summary)
+done
+
 # Judge setup and hold of the flat top
 echo
 worst_setup=""
@@ -122,4 +144,5 @@ if [ ${#failures[@]} -gt 0 ]; then
   echo "FAIL flat timing: $(IFS=';'; echo "${failures[*]}" | sed 's/;/; /g')"
   exit 1
 fi
-printf "PASS flat timing: worst setup %.1f ps and hold %.1f ps over both modes at SS and FF\n" $worst_setup $worst_hold
+printf "PASS flat timing: worst setup %.1f ps and hold %.1f ps over both modes at SS and FF, every partition pin within its budget\n" \
+  $worst_setup $worst_hold

@@ -229,6 +229,237 @@ if {$level eq "rvu_top"} {
   }
 }
 
+# Read the partition's port budgets from its constraints
+# Each port takes the last set_input_delay or set_output_delay of each side
+# that names it, as in the SDC. A delay line of another form stops the run,
+# so that no budget is left out unseen.
+if {$level eq "rvu_top"} {
+  set budget_sdc [need flow/sdc/rvu_lane_$mode.sdc]
+  set stream [open $budget_sdc]
+  set budget_lines [split [read $stream] "\n"]
+  close $stream
+  set port_sets {}
+  set mean_references {}
+  set budget_entries {}
+  set number 0
+  foreach line $budget_lines {
+    incr number
+    set line [string trim $line]
+    if {[regexp {^create_clock -name clk -period ([0-9.]+) } $line -> value]} {
+      set lane_period $value
+    } elseif {[regexp {^set_clock_uncertainty -(setup|hold) ([0-9.]+) \[get_clocks clk\]$} $line -> side value]} {
+      set lane_uncertainty($side) $value
+    } elseif {[regexp {^set (\w+) \[at_mean_arrival clk\]$} $line -> name]} {
+      lappend mean_references $name
+    } elseif {[regexp {^set (\w+) \[get_ports \{?([^\]\}]*)\}?\]$} $line -> name patterns]} {
+      dict set port_sets $name $patterns
+    } elseif {[regexp {^set_(input|output)_delay} $line]} {
+      if {![regexp {^set_(input|output)_delay \{\*\}\$(\w+) -(max|min) (-?[0-9.]+) (.+)$} $line -> direction reference side value target]} {
+        error "$budget_sdc:$number: cannot read '$line'"
+      }
+      if {$reference ni $mean_references} {
+        error "$budget_sdc:$number: the delay does not count from at_mean_arrival clk"
+      }
+      if {[regexp {^\$(\w+)$} $target -> name] && [dict exists $port_sets $name]} {
+        set patterns [dict get $port_sets $name]
+      } elseif {[regexp {^\[get_ports \{?([^\]\}]*)\}?\]$} $target -> patterns]} {
+      } elseif {$target eq "\[all_${direction}s\]"} {
+        set patterns *
+      } else {
+        error "$budget_sdc:$number: cannot read the ports of '$line'"
+      }
+      lappend budget_entries [list $direction $side $value $patterns]
+    }
+  }
+  foreach name {lane_period lane_uncertainty(setup) lane_uncertainty(hold)} {
+    if {![info exists $name]} {
+      error "$budget_sdc gives no $name for clk"
+    }
+  }
+}
+
+# Return the budget of one side of a partition port, or stop where none is set
+proc port_budget {port direction side} {
+  global budget_entries budget_sdc
+  set found ""
+  foreach entry $budget_entries {
+    lassign $entry entry_direction entry_side value patterns
+    if {$entry_direction ne $direction || $entry_side ne $side} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern $port]} {
+        set found $value
+      }
+    }
+  }
+  if {$found eq ""} {
+    error "$budget_sdc gives $port no -$side ${direction} delay"
+  }
+  return $found
+}
+
+# Return the leaf pins of a partition pin's net inside the partition
+proc inside_pins {hierarchical} {
+  set prefix [lindex [split [get_full_name $hierarchical] /] 0]/
+  set found {}
+  set pins [[get_nets -of_objects $hierarchical] connected_pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {![get_property $pin is_hierarchical] && [string first $prefix [get_full_name $pin]] == 0} {
+      lappend found $pin
+    }
+  }
+  $pins finish
+  return $found
+}
+
+# Return the latest (max) or earliest (min) data arrival at leaf pins, or "" if none
+proc data_arrival {pins side} {
+  set found ""
+  foreach pin $pins {
+    foreach edge {rise fall} {
+      set time [get_property $pin arrival_${side}_$edge]
+      if {$time in {-INF INF ""}} {
+        continue
+      }
+      set found [expr {$found eq "" ? $time : [tcl::mathfunc::$side $found $time]}]
+    }
+  }
+  return $found
+}
+
+# Return the top's required time at a response pin, from its worst path through the pin
+# The path's slack is the same at every point, so the required time at the
+# partition's driver is that point's arrival plus the slack for setup, or
+# less the slack for hold.
+proc top_required {hierarchical side} {
+  set paths [find_timing_paths -path_delay $side -through $hierarchical -group_path_count 1]
+  if {![llength $paths]} {
+    return ""
+  }
+  set path [lindex $paths 0]
+  set prefix [lindex [split [get_full_name $hierarchical] /] 0]/
+  set arrival ""
+  foreach point [get_property $path points] {
+    if {[string first $prefix [get_full_name [get_property $point pin]]] == 0} {
+      set arrival [get_property $point arrival]
+    }
+  }
+  if {$arrival eq ""} {
+    error "the worst $side path through [get_full_name $hierarchical] has no point inside the partition"
+  }
+  set slack [get_property $path slack]
+  return [expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}]
+}
+
+# Report each partition's boundary against its budgets
+# Every figure counts from the partition's mean clock arrival at its own
+# registers in this corner, flat with clocks propagated, the midway latency
+# of early and late at each register as at_mean_arrival takes it, with the
+# macros left out as the partition's sign-off leaves them out. A request's
+# arrival is taken at the partition's first cells behind the pin, so it
+# includes the short wire from the pin to them. A response's arrival and the
+# top's required time are taken at the partition's driver of the pin.
+#   latest (SS)              latest request arrival, at most the -max input delay
+#   earliest (FF)            earliest request arrival, at least the -min input delay
+#   partition_latest (SS)    latest response arrival, at most period - setup uncertainty - output -max
+#   top_need (SS)            period - setup uncertainty - the top's setup required time, at most the output -max
+#   partition_earliest (FF)  earliest response arrival, at least hold uncertainty - output -min
+#   top_hold_required (FF)   the top's hold required time, at most hold uncertainty - output -min
+# Setup from the scan inputs is cut in functional mode, so their latest
+# arrival is timed in shift mode only.
+if {$level eq "rvu_top"} {
+  set side [expr {$corner eq "SS" ? "max" : "min"}]
+  set pin_groups {requests {input req_*} gate_enables {input {clk_en rst_n}} scan_inputs {input scan_in*} responses {output rsp_*}}
+  set latencies [::clock_arrival::all_latencies $macro_names]
+  if {![dict exists $latencies clk]} {
+    error "clk reaches no register"
+  }
+  foreach lane $lanes {
+    set name [get_full_name $lane]
+    set times {}
+    dict for {pin corners} [dict get $latencies clk] {
+      if {[string first $name/ [get_full_name $pin]] == 0} {
+        lappend times [lindex $corners 1]
+      }
+    }
+    if {![llength $times]} {
+      error "clk reaches no register of $name"
+    }
+    set reference [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+    puts [format "budgets of %s from its mean clock arrival of %.1f ps at %d registers" $name $reference [llength $times]]
+    puts $summary "reference $name $reference"
+
+    foreach {group selection} $pin_groups {
+      lassign $selection direction patterns
+      set pins [get_pins [lmap pattern $patterns {string cat $name/ $pattern}]]
+      if {$direction eq "input"} {
+        set figures [list [expr {$side eq "max" ? "latest" : "earliest"}]]
+      } else {
+        set figures [expr {$side eq "max" ? {partition_latest top_need} : {partition_earliest top_hold_required}}]
+      }
+      foreach figure $figures {
+        set worst ""
+        foreach pin $pins {
+          set port [lindex [split [get_full_name $pin] /] end]
+          set budget [port_budget $port $direction $side]
+          switch $figure {
+            latest - earliest {
+              set relation [expr {$side eq "max" ? "<=" : ">="}]
+              set limit $budget
+              set time [data_arrival [inside_pins $pin] $side]
+            }
+            partition_latest {
+              set relation <=
+              set limit [expr {$lane_period - $lane_uncertainty(setup) - $budget}]
+              set time [data_arrival [inside_pins $pin] max]
+            }
+            partition_earliest {
+              set relation >=
+              set limit [expr {$lane_uncertainty(hold) - $budget}]
+              set time [data_arrival [inside_pins $pin] min]
+            }
+            top_need {
+              set relation <=
+              set limit $budget
+              set time [top_required $pin max]
+            }
+            top_hold_required {
+              set relation <=
+              set limit [expr {$lane_uncertainty(hold) - $budget}]
+              set time [top_required $pin min]
+            }
+          }
+          if {$time eq ""} {
+            if {$group eq "scan_inputs" && $mode eq "func" && $side eq "max"} {
+              continue
+            }
+            error "[get_full_name $pin] has no timed $figure figure"
+          }
+          set value [expr {$time - $reference}]
+          if {$figure eq "top_need"} {
+            set value [expr {$lane_period - $lane_uncertainty(setup) - $value}]
+          }
+          set margin [expr {$relation eq "<=" ? $limit - $value : $value - $limit}]
+          if {$worst eq "" || $margin < [lindex $worst 0]} {
+            set worst [list $margin $value $limit $relation [get_full_name $pin]]
+          }
+        }
+        if {$worst eq ""} {
+          puts [format "budget %-8s %-12s %-18s not timed, setup from the scan inputs is cut in this mode" $name $group $figure]
+          puts $summary "budget_skipped $name $group $figure"
+          continue
+        }
+        lassign $worst margin value limit relation pin
+        puts [format "budget %-8s %-12s %-18s %8.1f ps %s %6.1f ps, margin %7.1f ps at %s" \
+          $name $group $figure $value $relation $limit $margin $pin]
+        puts $summary "budget $name $group $figure $value $relation $limit $pin"
+      }
+    }
+  }
+}
+
 # Report the worst hold inside each partition, from its registers to its registers
 set registers [all_registers -cells]
 set partitions [expr {$level eq "rvu_top" ? [lmap lane $lanes {get_full_name $lane}] : {""}}]
