@@ -8,8 +8,9 @@ hardened partition ``rvu_lane``, which you never place yourself. Its
 behaviour at the ports is defined in :doc:`interface`, and the sizes and
 budgets are derived in :doc:`specification`.
 
-The tables of clock arrival, pins, grid straps, bumps and scan chains below
-are generated from the final databases and the flow's reports by
+The tables of clock arrival, pins, grid straps, bumps, scan chains and
+partition budgets below are generated from the final databases, the flow's
+reports and the flat timing summaries by
 ``openroad -python -exit scripts/integration_tables.py``, which rewrites them
 in place between their markers. Run it again after the layout changes, and
 do not edit the tables by hand. Each table names the database or report, and
@@ -473,6 +474,28 @@ driven by a ``BUFx4_ASAP7_75t_R``, and early arrivals (hold) are taken at
 The budgets of the partition's own ports split the top's T3-to-P1 and
 P5-to-T4 cycles and are kept in ``flow/sdc/rvu_lane_func.sdc``. They concern
 you only if you reuse the partition elsewhere.
+
+Flat timing (``scripts/flat_timing.sh``) sets what the top as built uses at
+the partition pins against these budgets, counted from each partition's own
+mean clock arrival. :doc:`signoff_scripts` (Partition budgets) defines every
+figure. The run on the final netlists and parasitics of the release 1.2 build
+(commit ``dde2f1c``) gives in functional mode:
+
+.. Generated budget table begins: scripts/integration_tables.py, do not edit by hand.
+.. Generated budget table ends.
+
+The requests of every partition miss their 600 ps at SS, by up to 124 ps
+(design review, row 19). At FF the gather registers require the responses to
+be held up to 22 ps longer than the 0 ps early budget allows, because their
+clock reaches them up to 17 ps after the partition's mean arrival and they add
+about 4.5 ps of hold time. Flat hold out of the partitions is still met in that run
+(11.9 ps at FF), since no response leaves a partition earlier than 23.6 ps
+after its mean arrival, but no single early budget lies between the two
+figures. Shift mode gives the same figures against the 5 ns budgets of
+``flow/sdc/rvu_lane_shift.sdc``, except at ``scan_in``, which the top drives
+from its own scan inputs with their 5 ns input delay, so that the partitions'
+scan inputs arrive up to 326 ps after their 5 ns. Flat timing fails on these
+figures until the budgets are derived again from the top as built.
 
 Resets
 ------

@@ -38,7 +38,7 @@ Their outputs go to ``build/scripts/``.
      - every chain shifts as listed
      - ``python3 scripts/scan_shift.py [--level rvu_lane|rvu_top] [--lane NETLIST] [--top NETLIST] [--seed N]``
    * - Flat timing
-     - setup and hold met flat in both modes at SS and FF
+     - setup and hold met flat in both modes at SS and FF, partition pins within the partition's budgets
      - ``scripts/flat_timing.sh [--lane NETLIST] [--lane-spef SPEF] [--top NETLIST] [--top-spef SPEF]``
 
 The netlists default to ``build/rvu_lane/synth.v`` and
@@ -348,7 +348,87 @@ script then prints these figures:
      - the worst hold from a register of ``u_laneK`` to a register of
        ``u_laneK``, and its difference from the partition alone
 
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The partition's constraints give the top a share of the cycle at every
+partition pin (specification, Partition boundary). In each session of the top
+the script measures what the top as built uses of that share, for each of
+``u_lane0`` to ``u_lane3``. The budgets are read from the partition's SDC of
+the same mode (``flow/sdc/rvu_lane_func.sdc`` or
+``flow/sdc/rvu_lane_shift.sdc``), together with its clock period T and its
+setup and hold uncertainty. Each pin takes the last ``-max`` and ``-min``
+delay that names it, as in the SDC. A ``set_input_delay`` or
+``set_output_delay`` line in any form other than ``{*}$REF -max|-min VALUE
+PORTS``, with ``REF`` set from ``at_mean_arrival clk`` and ``PORTS`` a port
+variable, ``[get_ports ...]``, ``[all_inputs]`` or ``[all_outputs]``, stops the
+session, and so does a pin without a budget on either side.
+
+Every figure is in ps from the partition instance's own reference, the mean
+clock arrival at its registers in that corner, timed flat with the clocks
+propagated. Each register's arrival is midway between its early and late clock
+latency, and the macros are left out, as ``at_mean_arrival`` takes them in the
+partition's sign-off. A request's arrival is the data arrival at the
+partition's first cells behind the pin, so it includes the short wire inside
+the partition up to them. A response's arrival and the top's required time
+are taken at the partition's cell that drives the pin. The top's required time
+comes from the worst path through the pin: the arrival at that cell plus the
+path's slack for setup, or less the slack for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 24 48
+
+   * - Pins
+     - Corner
+     - Figure
+     - Met when
+   * - ``req_*``, ``clk_en`` and ``rst_n``, ``scan_in``
+     - SS
+     - ``latest``, the latest arrival
+     - at most the ``-max`` input delay
+   * - ``req_*``, ``clk_en`` and ``rst_n``, ``scan_in``
+     - FF
+     - ``earliest``, the earliest arrival
+     - at least the ``-min`` input delay
+   * - ``rsp_*``
+     - SS
+     - ``partition_latest``, the latest arrival
+     - at most T less the setup uncertainty and the ``-max`` output delay
+       (370 ps in functional mode)
+   * - ``rsp_*``
+     - SS
+     - ``top_need``, T less the setup uncertainty and the top's setup
+       required time
+     - at most the ``-max`` output delay
+   * - ``rsp_*``
+     - FF
+     - ``partition_earliest``, the earliest arrival
+     - at least the hold uncertainty less the ``-min`` output delay (8 ps)
+   * - ``rsp_*``
+     - FF
+     - ``top_hold_required``, the top's hold required time
+     - at most the hold uncertainty less the ``-min`` output delay
+
+On the responses both levels are held to one point in time. The partition's
+own sign-off makes its arrival no later than T less the uncertainty and the
+``-max`` delay, and the top must not require the data earlier. The
+uncertainty of the partition's SDC is counted once, as each level's own timing
+counts it. The same holds for hold at FF, where the partition's sign-off keeps
+its earliest arrival at the hold uncertainty less the ``-min`` delay or later.
+
+The top's functional constraints cut setup from ``scan_in``, so the
+partitions' ``scan_in`` pins have no latest arrival in that mode. The script
+writes them as not timed, and shift mode times them against the shift
+budget. Any other pin without a timed figure stops the session.
+
+For each partition, pin group and figure, the log and the summary hold one
+line with the figure at the worst pin, its limit and the pin's name. The script
+lists them for every session of the top at the end. The run fails on every
+figure that misses its limit, and when a session of the top writes fewer than
+its 20 figures.
+
 The run passes when setup and hold WNS of the flat top are at least 0 in both
-modes at both corners. The paths go to ``build/scripts/flat/LEVEL_MODE_CORNER.txt``
+modes at both corners and every partition figure is met. The paths go to ``build/scripts/flat/LEVEL_MODE_CORNER.txt``
 and each session's log and figures beside them. Until the top's final netlist
 and parasitics exist, the script times the partition alone and fails.

@@ -251,7 +251,7 @@ if {$level eq "rvu_top"} {
       set lane_uncertainty($side) $value
     } elseif {[regexp {^set (\w+) \[at_mean_arrival clk\]$} $line -> name]} {
       lappend mean_references $name
-    } elseif {[regexp {^set (\w+) \[get_ports \{?([^\]\}]*)\}?\]$} $line -> name patterns]} {
+    } elseif {[regexp {^set (\w+) \[get_ports \{?([^\]\}-][^\]\}]*)\}?\]$} $line -> name patterns]} {
       dict set port_sets $name $patterns
     } elseif {[regexp {^set_(input|output)_delay} $line]} {
       if {![regexp {^set_(input|output)_delay \{\*\}\$(\w+) -(max|min) (-?[0-9.]+) (.+)$} $line -> direction reference side value target]} {
@@ -262,7 +262,7 @@ if {$level eq "rvu_top"} {
       }
       if {[regexp {^\$(\w+)$} $target -> name] && [dict exists $port_sets $name]} {
         set patterns [dict get $port_sets $name]
-      } elseif {[regexp {^\[get_ports \{?([^\]\}]*)\}?\]$} $target -> patterns]} {
+      } elseif {[regexp {^\[get_ports \{?([^\]\}-][^\]\}]*)\}?\]$} $target -> patterns]} {
       } elseif {$target eq "\[all_${direction}s\]"} {
         set patterns *
       } else {
@@ -433,6 +433,7 @@ if {$level eq "rvu_top"} {
           }
           if {$time eq ""} {
             if {$group eq "scan_inputs" && $mode eq "func" && $side eq "max"} {
+              set untimed_limit $limit
               continue
             }
             error "[get_full_name $pin] has no timed $figure figure"
@@ -448,7 +449,7 @@ if {$level eq "rvu_top"} {
         }
         if {$worst eq ""} {
           puts [format "budget %-8s %-12s %-18s not timed, setup from the scan inputs is cut in this mode" $name $group $figure]
-          puts $summary "budget_skipped $name $group $figure"
+          puts $summary "budget_skipped $name $group $figure $relation $untimed_limit"
           continue
         }
         lassign $worst margin value limit relation pin

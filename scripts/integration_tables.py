@@ -9,6 +9,7 @@ import time
 import odb
 
 EDGES = ("west", "south", "east", "north")
+TABLES = ("clock", "pin", "grid", "bump", "scan", "budget")
 
 
 class CheckError(Exception):
@@ -233,6 +234,73 @@ def arrival_table(path, odb):
     return lines
 
 
+BUDGET_ROWS = (
+    ("requests", "``req_*``", "latest", "SS", "latest arrival"),
+    ("requests", "``req_*``", "earliest", "FF", "earliest arrival"),
+    ("gate_enables", "``clk_en``, ``rst_n``", "latest", "SS", "latest arrival"),
+    ("gate_enables", "``clk_en``, ``rst_n``", "earliest", "FF", "earliest arrival"),
+    ("scan_inputs", "``scan_in``", "latest", "SS", "latest arrival"),
+    ("scan_inputs", "``scan_in``", "earliest", "FF", "earliest arrival"),
+    ("responses", "``rsp_*``", "partition_latest", "SS", "partition's latest arrival"),
+    ("responses", "``rsp_*``", "top_need", "SS", "top's need"),
+    ("responses", "``rsp_*``", "partition_earliest", "FF", "partition's earliest arrival"),
+    ("responses", "``rsp_*``", "top_hold_required", "FF", "top's hold required time"),
+)
+
+
+def budget_table(flat_dir, mode):
+    # Set the partition pins against their budgets from the flat timing summaries
+    figures = {}
+    references = collections.defaultdict(dict)
+    sources = []
+    for corner in ("SS", "FF"):
+        path = need(os.path.join(flat_dir, f"rvu_top_{mode}_{corner}.summary"))
+        sources.append(f"``{path}`` ({written(path)})")
+        with open(path) as stream:
+            for line in stream:
+                fields = line.split()
+                if fields and fields[0] == "reference" and len(fields) == 3:
+                    references[corner][fields[1]] = float(fields[2])
+                elif fields and fields[0] == "budget" and len(fields) == 8:
+                    partition, group, figure, value, relation, limit, pin = fields[1:]
+                    figures[(group, figure, partition)] = (float(value), relation, float(limit), pin)
+                elif fields and fields[0] == "budget_skipped" and len(fields) == 6:
+                    figures[(fields[2], fields[3], fields[1])] = (None, fields[4], float(fields[5]), "")
+    partitions = [f"u_lane{k}" for k in range(4)]
+    rows = []
+    for corner in ("SS", "FF"):
+        if sorted(references[corner]) != partitions:
+            raise CheckError(f"the {mode} {corner} summary gives no mean clock arrival of every partition")
+        rows.append(["every pin", "mean clock arrival", corner, "",
+                     *[f"{references[corner][partition]:.1f}" for partition in partitions], ""])
+    for group, pins, figure, corner, label in BUDGET_ROWS:
+        cells = []
+        worst = None
+        for partition in partitions:
+            if (group, figure, partition) not in figures:
+                raise CheckError(f"the {mode} {corner} summary has no {figure} figure of {group} at {partition}")
+            value, relation, limit, pin = figures[(group, figure, partition)]
+            budget = f"{'at most' if relation == '<=' else 'at least'} {limit:.0f}"
+            if value is None:
+                cells.append("not timed")
+                continue
+            margin = limit - value if relation == "<=" else value - limit
+            cells.append(f"{value:.1f}" if margin >= 0 else f"**{value:.1f}**")
+            if worst is None or margin < worst[0]:
+                worst = (margin, budget, pin)
+        if worst is not None:
+            budget = worst[1]
+        rows.append([pins, label, corner, budget, *cells, f"``{worst[2]}``" if worst else ""])
+    lines = [f"From {' and '.join(sources)}, written by ``scripts/flat_timing.sh``, in ps from each "
+             f"partition's mean clock arrival (the first two rows from the clock pin). Figures that miss "
+             f"their budget are in bold.", ""]
+    lines += list_table((14, 16, 7, 10, 8, 8, 8, 8, 21),
+                        ["Pins", "Figure", "Corner", "Budget", *[f"``{name}``" for name in partitions],
+                         "Worst pin"], rows)
+    print(f"budgets: {len(BUDGET_ROWS)} figures of {mode} mode for {len(partitions)} partitions")
+    return lines
+
+
 def replace(text, name, lines):
     begin = f".. Generated {name} table begins: scripts/integration_tables.py, do not edit by hand."
     end = f".. Generated {name} table ends."
@@ -250,17 +318,24 @@ def main():
     parser.add_argument("--config", default="signoff/rvu_top.toml")
     parser.add_argument("--chains", default="build/rvu_top/reports/scan_chains.txt")
     parser.add_argument("--timing", default="build/rvu_top/reports/final_timing_func.txt")
+    parser.add_argument("--flat", default="build/scripts/flat")
     parser.add_argument("--doc", default="doc/integration.rst")
+    parser.add_argument("--tables", nargs="+", choices=TABLES, default=TABLES)
     arguments = parser.parse_args(sys.argv[1:])
 
     try:
         with open(need(arguments.doc)) as stream:
             text = stream.read()
-        text = replace(text, "clock", arrival_table(arguments.timing, arguments.top_odb))
-        text = replace(text, "pin", pin_table(arguments.top_odb) + [""] + pin_table(arguments.lane_odb))
-        text = replace(text, "grid", grid_table(arguments.top_odb) + [""] + grid_table(arguments.lane_odb))
-        text = replace(text, "bump", bump_table(arguments.bumps, arguments.config))
-        text = replace(text, "scan", scan_table(arguments.chains))
+        tables = {
+            "clock": lambda: arrival_table(arguments.timing, arguments.top_odb),
+            "pin": lambda: pin_table(arguments.top_odb) + [""] + pin_table(arguments.lane_odb),
+            "grid": lambda: grid_table(arguments.top_odb) + [""] + grid_table(arguments.lane_odb),
+            "bump": lambda: bump_table(arguments.bumps, arguments.config),
+            "scan": lambda: scan_table(arguments.chains),
+            "budget": lambda: budget_table(arguments.flat, "func"),
+        }
+        for name in arguments.tables:
+            text = replace(text, name, tables[name]())
         with open(arguments.doc, "w") as stream:
             stream.write(text)
     except (CheckError, OSError) as error:
