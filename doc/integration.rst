@@ -482,6 +482,131 @@ figure. The run on the final netlists and parasitics of the release 1.2 build
 (commit ``dde2f1c``) gives in functional mode:
 
 .. Generated budget table begins: scripts/integration_tables.py, do not edit by hand.
+
+From ``build/scripts/flat/rvu_top_func_SS.summary`` (2026-12-26 15:39) and ``build/scripts/flat/rvu_top_func_FF.summary`` (2026-12-26 15:41), written by ``scripts/flat_timing.sh``, in ps from each partition's mean clock arrival (the first two rows from the clock pin). Figures that miss their budget are in bold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 7 10 8 8 8 8 21
+
+   * - Pins
+     - Figure
+     - Corner
+     - Budget
+     - ``u_lane0``
+     - ``u_lane1``
+     - ``u_lane2``
+     - ``u_lane3``
+     - Worst pin
+   * -
+     - mean clock arrival at the registers
+     - SS
+     -
+     - 491.3
+     - 491.9
+     - 460.2
+     - 468.6
+     -
+   * -
+     - mean clock arrival at the registers
+     - FF
+     -
+     - 297.7
+     - 298.1
+     - 296.8
+     - 299.6
+     -
+   * - ``req_*``
+     - latest arrival
+     - SS
+     - at most 600
+     - **687.9**
+     - **709.0**
+     - **721.7**
+     - **723.5**
+     - ``u_lane3/req_addr[5]``
+   * - ``req_*``
+     - earliest arrival
+     - FF
+     - at least 0
+     - 2.1
+     - 6.3
+     - 85.5
+     - 83.2
+     - ``u_lane0/req_operand[8]``
+   * - ``clk_en``, ``rst_n``
+     - latest arrival
+     - SS
+     - at most 200
+     - 137.3
+     - 108.1
+     - 129.3
+     - 163.6
+     - ``u_lane3/rst_n``
+   * - ``clk_en``, ``rst_n``
+     - earliest arrival
+     - FF
+     - at least 0
+     - 6.1
+     - 5.7
+     - 10.8
+     - 16.2
+     - ``u_lane1/clk_en``
+   * - ``scan_in``
+     - latest arrival
+     - SS
+     - at most 600
+     - not timed
+     - not timed
+     - not timed
+     - not timed
+     -
+   * - ``scan_in``
+     - earliest arrival
+     - FF
+     - at least 0
+     - 29.7
+     - 22.1
+     - 83.2
+     - 71.1
+     - ``u_lane1/scan_in[3]``
+   * - ``rsp_*``
+     - partition's latest arrival
+     - SS
+     - at most 370
+     - 235.5
+     - 234.7
+     - 232.0
+     - 234.1
+     - ``u_lane0/rsp_valid``
+   * - ``rsp_*``
+     - top's need
+     - SS
+     - at most 600
+     - 262.7
+     - 257.4
+     - 237.4
+     - 250.1
+     - ``u_lane0/rsp_valid``
+   * - ``rsp_*``
+     - partition's earliest arrival
+     - FF
+     - at least 8
+     - 23.8
+     - 23.8
+     - 23.6
+     - 23.6
+     - ``u_lane3/rsp_value[48]``
+   * - ``rsp_*``
+     - top's hold required time
+     - FF
+     - at most 8
+     - **23.4**
+     - **29.6**
+     - **24.3**
+     - **21.8**
+     - ``u_lane1/rsp_value[0]``
+
 .. Generated budget table ends.
 
 The requests of every partition miss their 600 ps at SS, by up to 124 ps

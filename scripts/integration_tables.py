@@ -271,7 +271,7 @@ def budget_table(flat_dir, mode):
     for corner in ("SS", "FF"):
         if sorted(references[corner]) != partitions:
             raise CheckError(f"the {mode} {corner} summary gives no mean clock arrival of every partition")
-        rows.append(["every pin", "mean clock arrival", corner, "",
+        rows.append(["", "mean clock arrival at the registers", corner, "",
                      *[f"{references[corner][partition]:.1f}" for partition in partitions], ""])
     for group, pins, figure, corner, label in BUDGET_ROWS:
         cells = []
