@@ -371,7 +371,12 @@ proc top_required {hierarchical side} {
 # arrival is timed in shift mode only.
 if {$level eq "rvu_top"} {
   set side [expr {$corner eq "SS" ? "max" : "min"}]
-  set pin_groups {requests {input req_*} gate_enables {input {clk_en rst_n}} scan_inputs {input scan_in*} responses {output rsp_*}}
+  set pin_groups {
+    req_addr {input req_addr*} req_operand {input req_operand*} req_pkt_operand {input req_pkt_operand*}
+    req_op {input req_op\[*} req_cond {input req_cond*} req_valid {input req_valid}
+    gate_enables {input {clk_en rst_n}} scan_inputs {input scan_in*}
+    rsp_value {output rsp_value*} rsp_status {output rsp_status*} rsp_valid {output rsp_valid}
+  }
   set latencies [::clock_arrival::all_latencies $macro_names]
   if {![dict exists $latencies clk]} {
     error "clk reaches no register"

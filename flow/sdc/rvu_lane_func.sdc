@@ -34,15 +34,25 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 
 # Requests, registered at P1 beside the pins
-# The top takes 600 ps of the T3 to P1 cycle for its register, the clamp,
-# permission and base add, and the haul along the spine. That leaves the
-# partition 370 ps from pin to register after uncertainty. The earliest
-# arrival is the mean clock arrival itself, since the top's tree may clock a
-# driving register by as much as its clock-to-output ahead of the partition's
-# registers (the specification's partition boundary budgets).
-set requests [get_ports req_*]
-set_input_delay {*}$core -max 600 $requests
-set_input_delay {*}$core -min 0 $requests
+# Each bus has the latest and earliest arrival that the top gives it, counted
+# from the partition's mean clock arrival, with 30 ps late and 10 ps early of
+# margin (specification, Partition boundary). The translated address crosses
+# the spine after the base add and takes 760 ps, which leaves the partition
+# 210 ps to its P1 register. The valid bit enables the P1 gate, whose clock
+# runs ahead of the tree, so it keeps 650 ps. The operand lines follow those
+# of req_op*, which they replace on the operand pins.
+set_input_delay {*}$core -max 760 [get_ports req_addr*]
+set_input_delay {*}$core -min 50 [get_ports req_addr*]
+set_input_delay {*}$core -max 600 [get_ports req_op*]
+set_input_delay {*}$core -min 35 [get_ports req_op*]
+set_input_delay {*}$core -max 600 [get_ports req_operand*]
+set_input_delay {*}$core -min -10 [get_ports req_operand*]
+set_input_delay {*}$core -max 600 [get_ports req_pkt_operand*]
+set_input_delay {*}$core -min 0 [get_ports req_pkt_operand*]
+set_input_delay {*}$core -max 600 [get_ports req_cond*]
+set_input_delay {*}$core -min -5 [get_ports req_cond*]
+set_input_delay {*}$core -max 650 [get_ports req_valid]
+set_input_delay {*}$core -min 40 [get_ports req_valid]
 
 # Root clock gate enable and reset
 # Both reach the enable of the root gate, and the reset that of every gate
@@ -52,18 +62,23 @@ set_input_delay {*}$core -min 0 $requests
 # each gate then takes the insertion delay below it out of the rest of the cycle.
 set gate_enables [get_ports {clk_en rst_n}]
 set_input_delay {*}$core -max 200 $gate_enables
-set_input_delay {*}$core -min 0 $gate_enables
+set_input_delay {*}$core -min -5 $gate_enables
 
 # Responses, registered at P5 beside the pins
 # The top takes 600 ps of the P5 to T4 cycle for the wire to its gather
-# register on the spine, which leaves the partition 370 ps.
-set responses [get_ports rsp_*]
-set_output_delay {*}$core -max 600 $responses
-set_output_delay {*}$core -min 0 $responses
+# register on the spine, which leaves the partition 370 ps. The gather
+# registers' clock runs late of the partition's mean at FF, so each bus must
+# arrive no earlier than the top's hold requirement with 10 ps of margin:
+# 40 ps for the value, 35 ps for the status and 25 ps for the valid bit,
+# which with the 8 ps hold uncertainty gives the minimum delays below.
+set_output_delay {*}$core -max 600 [get_ports rsp_*]
+set_output_delay {*}$core -min -32 [get_ports rsp_value*]
+set_output_delay {*}$core -min -27 [get_ports rsp_status*]
+set_output_delay {*}$core -min -17 [get_ports rsp_valid]
 
 # Scan pins
 # Chains shift in their own mode, so here their pins get the request budgets.
 set_input_delay {*}$core -max 600 [get_ports scan_in*]
-set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_input_delay {*}$core -min 10 [get_ports scan_in*]
 set_output_delay {*}$core -max 600 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -30,9 +30,29 @@ source /opt/signoff/sdc.tcl
 set shift [at_mean_arrival clk]
 set inputs [get_ports {rst_n clk_en req_* scan_in*}]
 set_input_delay {*}$shift -max 5000 $inputs
-set_input_delay {*}$shift -min 0 $inputs
 set_output_delay {*}$shift -max 5000 [all_outputs]
 set_output_delay {*}$shift -min 0 [all_outputs]
+
+# Scan inputs after the top's own tester delay
+# The top's scan ports take the tester's 5,000 ps, and its wire to the
+# partition pins added up to 326 ps in release 1.2, so the partition's scan
+# inputs take 5,400 ps.
+set_input_delay {*}$shift -max 5400 [get_ports scan_in*]
+
+# Earliest arrivals as in functional mode
+# The top's tree is the same in both modes, so each bus keeps its functional
+# earliest arrival.
+set_input_delay {*}$shift -min 50 [get_ports req_addr*]
+set_input_delay {*}$shift -min 35 [get_ports req_op*]
+set_input_delay {*}$shift -min -10 [get_ports req_operand*]
+set_input_delay {*}$shift -min 0 [get_ports req_pkt_operand*]
+set_input_delay {*}$shift -min -5 [get_ports req_cond*]
+set_input_delay {*}$shift -min 40 [get_ports req_valid]
+set_input_delay {*}$shift -min -5 [get_ports {clk_en rst_n}]
+set_input_delay {*}$shift -min 10 [get_ports scan_in*]
+set_output_delay {*}$shift -min -32 [get_ports rsp_value*]
+set_output_delay {*}$shift -min -27 [get_ports rsp_status*]
+set_output_delay {*}$shift -min -17 [get_ports rsp_valid]
 
 # Shift mode holds scan enable high on every chain
 # It is set after the mean arrival is measured, since OpenSTA passes no clock
