@@ -448,6 +448,138 @@ flops and its macros, which gives 136.40 x 69.39 um. The top's die follows
 from two partitions side by side with a 5 um channel, the 45 um west bay and
 the 30 um spine, which gives 325 x 171 um.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells on their base layers, so that a later
+functional change can be made in metal alone. They are inserted after global
+placement and before the scan chains and the tree (``flow/spares.tcl``), in
+groups placed beside the logic that such a change is most likely to touch.
+Every group holds the same mix, taken from the cells that this logic is
+mapped to:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Cell
+     - Count
+     - Use
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 3
+     - the design's scan flop
+   * - ``ICGx2_ASAP7_75t_R``
+     - 1
+     - the design's clock gate
+   * - ``NAND2x1``, ``NOR2x1``
+     - 3, 2
+     - RVT, like most of the logic
+   * - ``AOI21x1``, ``OAI21x1``, ``AO22x1``
+     - 2, 2, 2
+     - RVT, the mapper's common complex gates
+   * - ``XOR2x2``, ``AND2x2``
+     - 1, 1
+     - RVT, compare and mask logic
+   * - ``INVx1``, ``INVx2``, ``BUFx4f``
+     - 2, 1, 1
+     - RVT, polarity and a repeater
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1, 1
+     - the group's constants
+
+A group takes 3.13 um2. The partition has 11 groups (34.5 um2) and the top
+15 (47.0 um2), about 2% of each level's standard-cell area in release 1.2
+(1,731 and 2,334 um2).
+
+The groups are placed by query on register names. Each unit's registers are
+split by place into the unit's number of groups, and each group goes to the
+nearest 4.32 um bin near the centre of its cluster that it leaves no more
+than 75% full (90% at the top, whose rows are fuller):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 10 18 18
+
+   * - Level
+     - Unit (registers)
+     - Groups
+     - Reach, largest
+     - Reach, mean
+   * - partition
+     - bank control (``u_bank*``, ``p2_bank_select``, ``p2_addr``, ``p3_addr``)
+     - 3
+     - 46.7 um
+     - 14.1 um
+   * - partition
+     - forwarding select (``p3_forward_select``, ``p3_old_select``,
+       ``p3_new_select``, ``u_execute.r_new_select``)
+     - 2
+     - 10.3 um
+     - 5.8 um
+   * - partition
+     - ALUs (``u_execute.g_field*``, ``r_word``, ``u_execute.r2_word``,
+       ``u_execute.r3_word``)
+     - 6
+     - 16.4 um
+     - 7.7 um
+   * - top
+     - ingress decode (``u_ingress``)
+     - 3
+     - 15.0 um
+     - 7.2 um
+   * - top
+     - translation (``u_translate``, ``t1_*``, ``t3_*``)
+     - 4
+     - 19.6 um
+     - 8.1 um
+   * - top
+     - clamp counts (``u_clamp_counts``)
+     - 2
+     - 34.1 um
+     - 12.3 um
+   * - top
+     - gather (``u_gather``, ``res_data``)
+     - 4
+     - 39.3 um
+     - 16.3 um
+   * - top
+     - AHB bridge (``u_ahb_slave``, ``u_bridge_core``)
+     - 2
+     - 17.1 um
+     - 8.7 um
+
+The reach is the distance from a register of the unit to the nearest group,
+which holds flops and gates alike. A connection of that length on M2 and M3
+(0.0323 kohm/um and 0.1733 fF/um in the platform's estimate), driven by a
+unit-size gate into one input, adds about 1.2 ps a micron at SS: 20 ps at
+16 um and 59 ps at the partition's farthest bank register (47 um). The
+figures of each build are in its ``reports/spares.txt``.
+
+Every input of a spare gate, the flops' data inputs and the clock gate's
+enable and test enable are tied to the group's TIELO. The TIEHI's output and
+every spare output stay open. The gates, the clock gate and the tie cells are
+set ``dont_touch``, which the database keeps, so repair and resizing pass them
+by. The flops are not, because the tree builder stops on a ``dont_touch``
+sink. With a tied data input and no load they take no part in a timed path
+that repair could change.
+
+A spare flop's clock input joins the leaf clock net of the unit's flop
+nearest its group before the tree is built. The tree builder then balances
+it with the registers beside it, so a metal-only change finds a flop
+already on a balanced clock behind the gate of the stage that it serves. The
+spare clock gate takes the clock of the nearest clock gate of its unit, so
+its input is balanced like that gate's. A change that needs a newly gated
+stage can connect the gate's enable and move spare flops onto its output,
+and then sees the gate's own delay as skew. Behind existing gates the spare
+flops cost clock power only while their stage loads (one SDFHx1 clock pin
+each), and the gated-flop share leaves them out (:doc:`signoff_scripts`).
+
+The spare flops are stitched into the scan chains with the other flops, in
+their gate's chain segment. A change that uses one then gets a flop that
+already shifts and is observed, with no change to the chains, their order
+or the test program's shift length. Each chain grows by the spare flops of
+its segments.
+
 Routing and power
 ~~~~~~~~~~~~~~~~~
 
@@ -503,57 +635,114 @@ Partition boundary
 
 Every budget at a partition pin counts from the mean clock arrival at the
 partition's own registers, which the top's tree balances 20 ps (SS) after the
-arrival at its own registers.
+arrival at its own registers. Each bus takes the latest and the earliest
+arrival that the top as built gives it, measured flat on the final databases
+of release 1.2 (the top's worst over the four partitions), with 30 ps of
+margin on the latest and 10 ps on the earliest, rounded outwards to 5 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 18 18 18 22
+   :widths: 22 14 14 14 14 22
 
    * - Pins
-     - Latest arrival
-     - Earliest arrival
-     - Input edge
+     - Top, latest (SS)
+     - Latest budget
+     - Top, earliest (FF)
+     - Earliest budget
      - Driven from
-   * - ``req_*``
+   * - ``req_addr``
+     - 723.5 ps
+     - 760 ps
+     - 63.0 ps
+     - 50 ps
+     - T3 base add, across the spine
+   * - ``req_op``
+     - 403.6 ps
      - 600 ps
+     - 45.4 ps
+     - 35 ps
+     - T3 registers
+   * - ``req_operand``
+     - 453.1 ps
+     - 600 ps
+     - 2.1 ps
+     - -10 ps
+     - T3 registers
+   * - ``req_pkt_operand``
+     - 401.2 ps
+     - 600 ps
+     - 11.4 ps
      - 0 ps
-     - 15 to 100 ps
-     - T3 registers and the top's request logic
+     - T3 registers
+   * - ``req_cond``
+     - 407.9 ps
+     - 600 ps
+     - 9.8 ps
+     - -5 ps
+     - T3 registers
+   * - ``req_valid``
+     - 618.6 ps
+     - 650 ps
+     - 52.2 ps
+     - 40 ps
+     - the top's request logic
    * - ``rst_n``, ``clk_en``
+     - 163.6 ps
      - 200 ps
-     - 0 ps
-     - 15 to 100 ps
+     - 5.7 ps
+     - -5 ps
      - the partition's own reset and enable registers
    * - ``scan_in``
-     - 600 ps
-     - 0 ps
-     - 15 to 100 ps
+     - not timed in functional mode, 5,326.3 ps in shift mode
+     - 600 ps, 5,400 ps in shift mode
+     - 22.1 ps
+     - 10 ps
      - the top's scan input ports
-   * - ``rsp_*``
-     - 600 ps required at the top
-     - 0 ps
-     -
-     - P5 registers
 
-The earliest arrival is the earliest clock-to-output of the top's driving
-registers at FF less the skew that the top's tree may put between such a
-register and the partition's registers. A DFFHQNx1 or SDFHx1 (LVT) drives the
-shortest boundary net (1.4 fF) in 29 ps at FF, or 27.5 ps with the 0.95 early
-derate. In release 1.1 the top's registers spread over some 30 ps at FF
-below the partitions' arrival, so a driving register could be clocked a full
-clock-to-output ahead of the partition's registers, and the budget is 0 ps.
-The top's tree now brings its latest register branch 20 ps (SS) ahead of the
-latest partition, so its driving registers can sit up to some 40 ps (FF)
-ahead of a partition's registers, and the earliest request reaches a pin of
-``u_lane0`` some 7 ps before the partition's mean arrival (design review,
-row 20). The partition's hold buffers behind its pins still give the
-requests 26 ps of hold flat at FF in the trial at global routing, and the
-flat timing script checks that hold on every build. The same lead gives the
-responses 20 ps more hold at the gather registers from their setup slack of
-some 600 ps, and costs the partitions' scan outputs, which functional mode
-times into the top's scan ports, 20 ps of their setup. The partition therefore keeps
-the hold buffers behind its pins, and since its views are characterized at
-the slowest input edge, the top's sign-off sees what they cost.
+The partition's latest budget leaves it the rest of the cycle less 30 ps of
+uncertainty, so the translated address has 210 ps from pin to its P1
+register. ``req_valid`` enables the P1 gate, whose clock runs some 250 ps
+ahead of the registers, and takes 650 ps, within which that gate closes at
+SS. The earliest budgets of the operands and the condition lie before the
+mean arrival, because the top's tree may clock a driving register ahead of
+the partition's registers by more than its clock-to-output. The address,
+opcode and valid paths pass the top's translation and request logic and
+arrive well after it, so the partition needs no hold delay behind those
+pins.
+
+The responses leave P5 registers beside the pins. The top takes 600 ps of
+the P5-to-T4 cycle, needs at most 262.7 ps of it and leaves the partition
+370 ps, of which it uses at most 235.5 ps (SS). At FF the gather registers'
+clock runs late of the partition's mean, and with the derates their hold
+requires each bus to arrive no earlier than the figures below, which the
+partition meets by hold delay behind its P5 registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Pins
+     - Top, hold requirement (FF)
+     - Earliest arrival budget
+     - Minimum output delay
+   * - ``rsp_value``
+     - 29.6 ps
+     - 40 ps
+     - -32 ps
+   * - ``rsp_status``
+     - 24.3 ps
+     - 35 ps
+     - -27 ps
+   * - ``rsp_valid``
+     - 14.1 ps
+     - 25 ps
+     - -17 ps
+
+The earliest arrival budget of a response is its minimum output delay taken
+from the 8 ps hold uncertainty. The flat timing script reports both levels
+against every budget of this section on each build and fails on a miss
+(:doc:`signoff_scripts`, Partition budgets). The figures of the build that a
+release comes from are given in :doc:`integration`.
 
 Every data input of a partition switches within 15 to 100 ps. The views are
 characterized at 100 ps (SS and TT) and 15 ps (FF) and carry a 100 ps
