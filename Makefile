@@ -30,9 +30,9 @@ define stage
 endef
 
 .PHONY: all place lane top signoff own top-sources clean
-.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-scan lane-cts lane-route lane-eco lane-final lane-gds
+.PHONY: lane-synth lane-floorplan lane-pdn lane-place lane-spares lane-scan lane-cts lane-route lane-eco lane-final lane-gds
 .PHONY: lane-abstract lane-image lane-sdc lane-timing
-.PHONY: top-synth top-floorplan top-pdn top-place top-scan top-cts top-route top-eco top-final top-gds
+.PHONY: top-synth top-floorplan top-pdn top-place top-spares top-scan top-cts top-route top-eco top-final top-gds
 .PHONY: top-image top-sdc top-timing
 
 all: lane top
@@ -45,6 +45,7 @@ lane-synth: $(LANE)/synth.v
 lane-floorplan: $(LANE)/floorplan.odb
 lane-pdn: $(LANE)/pdn.odb
 lane-place: $(LANE)/place.odb
+lane-spares: $(LANE)/spares.odb
 lane-scan: $(LANE)/scan.odb
 lane-cts: $(LANE)/cts.odb
 lane-route: $(LANE)/route.odb
@@ -52,7 +53,7 @@ lane-eco: $(LANE)/eco.odb
 lane-final: $(LANE)/final.odb
 lane-gds: $(LANE)/final.gds
 lane-abstract: $(LANE)/rvu_lane.lef $(foreach corner,$(CORNERS),$(LANE)/rvu_lane_$(corner).lib)
-lane-image: $(LANE)/reports/place.png $(LANE)/reports/final.png
+lane-image: $(LANE)/reports/place.png $(LANE)/reports/spares.png $(LANE)/reports/final.png
 lane-sdc: $(LANE)/reports/check_setup_func.txt $(LANE)/reports/check_setup_shift.txt
 lane-timing: $(foreach mode,$(MODES),$(LANE)/reports/final_timing_$(mode).txt)
 
@@ -68,7 +69,10 @@ $(LANE)/pdn.odb: $(LANE)/floorplan.odb flow/pdn_lane.tcl $(SETTINGS) flow/settin
 $(LANE)/place.odb: $(LANE)/pdn.odb flow/place.tcl flow/sdc/rvu_lane_func.sdc $(SETTINGS) flow/settings/rvu_lane.tcl
 	$(call stage,rvu_lane,place,$(OPENROAD) -no_init -exit flow/place.tcl)
 
-$(LANE)/scan.odb: $(LANE)/place.odb flow/scan.tcl flow/sdc/rvu_lane_func.sdc $(SETTINGS) flow/settings/rvu_lane.tcl
+$(LANE)/spares.odb: $(LANE)/place.odb flow/spares.tcl flow/sdc/rvu_lane_func.sdc $(SETTINGS) flow/settings/rvu_lane.tcl
+	$(call stage,rvu_lane,spares,$(OPENROAD) -no_init -exit flow/spares.tcl)
+
+$(LANE)/scan.odb: $(LANE)/spares.odb flow/scan.tcl flow/sdc/rvu_lane_func.sdc $(SETTINGS) flow/settings/rvu_lane.tcl
 	$(call stage,rvu_lane,scan,$(OPENROAD) -no_init -exit flow/scan.tcl)
 
 $(LANE)/cts.odb: $(LANE)/scan.odb flow/cts.tcl flow/sdc/rvu_lane_func.sdc $(SETTINGS) flow/settings/rvu_lane.tcl
@@ -101,6 +105,9 @@ $(LANE)/rvu_lane.lef: $(LANE)/final.odb flow/abstract.tcl
 $(LANE)/rvu_lane_%.lib: $(LANE)/final.odb flow/abstract.tcl flow/sdc/rvu_lane_func.sdc $(SETTINGS)
 	$(call stage,rvu_lane,abstract_$*,env VIEW=$* $(OPENROAD) -no_init -exit flow/abstract.tcl)
 
+$(LANE)/reports/spares.png: $(LANE)/spares.odb flow/image.tcl
+	$(call stage,rvu_lane,image_spares,env STAGE=spares $(OPENROAD) -no_init -gui flow/image.tcl)
+
 $(LANE)/reports/%.png: $(LANE)/%.odb flow/image.tcl
 	$(call stage,rvu_lane,image_$*,env STAGE=$* $(OPENROAD) -no_init -exit flow/image.tcl)
 
@@ -115,13 +122,14 @@ top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/floorplan.odb
 top-pdn: $(TOP)/pdn.odb
 top-place: $(TOP)/place.odb
+top-spares: $(TOP)/spares.odb
 top-scan: $(TOP)/scan.odb
 top-cts: $(TOP)/cts.odb
 top-route: $(TOP)/route.odb
 top-eco: $(TOP)/eco.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
-top-image: $(TOP)/reports/place.png $(TOP)/reports/final.png
+top-image: $(TOP)/reports/place.png $(TOP)/reports/spares.png $(TOP)/reports/final.png
 top-sdc: $(TOP)/reports/check_setup_func.txt $(TOP)/reports/check_setup_shift.txt
 top-timing: $(foreach mode,$(MODES),$(TOP)/reports/final_timing_$(mode).txt)
 
@@ -139,7 +147,10 @@ $(TOP)/pdn.odb: $(TOP)/floorplan.odb flow/pdn_top.tcl $(SETTINGS) flow/settings/
 $(TOP)/place.odb: $(TOP)/pdn.odb $(LANE_VIEWS) flow/place.tcl flow/sdc/rvu_top_func.sdc $(SETTINGS) flow/settings/rvu_top.tcl
 	$(call stage,rvu_top,place,$(OPENROAD) -no_init -exit flow/place.tcl)
 
-$(TOP)/scan.odb: $(TOP)/place.odb $(LANE)/reports/scan_chains.txt flow/scan.tcl flow/sdc/rvu_top_func.sdc $(SETTINGS) flow/settings/rvu_top.tcl
+$(TOP)/spares.odb: $(TOP)/place.odb $(LANE_VIEWS) flow/spares.tcl flow/sdc/rvu_top_func.sdc $(SETTINGS) flow/settings/rvu_top.tcl
+	$(call stage,rvu_top,spares,$(OPENROAD) -no_init -exit flow/spares.tcl)
+
+$(TOP)/scan.odb: $(TOP)/spares.odb $(LANE)/reports/scan_chains.txt flow/scan.tcl flow/sdc/rvu_top_func.sdc $(SETTINGS) flow/settings/rvu_top.tcl
 	$(call stage,rvu_top,scan,$(OPENROAD) -no_init -exit flow/scan.tcl)
 
 $(TOP)/cts.odb: $(TOP)/scan.odb $(LANE_VIEWS) flow/cts.tcl flow/sdc/rvu_top_func.sdc $(SETTINGS) flow/settings/rvu_top.tcl
@@ -165,6 +176,9 @@ $(TOP)/final.odb: $(TOP)/eco.odb flow/final.tcl $(SETTINGS)
 
 $(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds flow/stream.sh flow/settings/platform.tcl
 	$(call stage,rvu_top,gds,flow/stream.sh rvu_top rvu_lane)
+
+$(TOP)/reports/spares.png: $(TOP)/spares.odb flow/image.tcl
+	$(call stage,rvu_top,image_spares,env STAGE=spares $(OPENROAD) -no_init -gui flow/image.tcl)
 
 $(TOP)/reports/%.png: $(TOP)/%.odb flow/image.tcl
 	$(call stage,rvu_top,image_$*,env STAGE=$* $(OPENROAD) -no_init -exit flow/image.tcl)
@@ -234,6 +248,11 @@ endef
 .PHONY: hold-causes
 hold-causes: $(LANE)/final.odb $(TOP)/final.odb
 	$(call level_reports,hold_causes,scripts/hold_causes.tcl,awk 'shown || /^hold buffers in/ { shown = 1; print }')
+
+# The spare cells of both levels, their marks, chains and clock arrivals
+.PHONY: spare-cells
+spare-cells: $(LANE)/final.odb $(TOP)/final.odb
+	$(call level_reports,spare_cells,scripts/spare_cells.tcl,grep -E '^(PASS|FAIL|largest|clock pins)')
 
 # Cell counts and areas, the clock tree and its insertion delay of both levels
 .PHONY: block-figures

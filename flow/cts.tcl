@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # A buffer is unloaded when its output drives nothing or only the tree
-# builder's dummy loads, which go with it.
+# builder's dummy loads, which go with it. Spare buffers stay.
 proc dummy_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -30,7 +30,7 @@ proc remove_unloaded_buffers {} {
   while {1} {
     set found {}
     foreach inst [$::block getInsts] {
-      if {![string match BUF* [[$inst getMaster] getName]]} {
+      if {![string match BUF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
       }
       set net [[$inst findITerm Y] getNet]
@@ -732,6 +732,13 @@ set ::clock_tree_built 1
 read_sdc flow/sdc/${level}_func.sdc
 estimate_parasitics -placement
 report_timing_summary $report_dir/cts_tree.txt
+
+# Keep the spare clock gates from repair now that the tree is built
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 
 # Repair setup, then hold with a margin, at both corners
 # The shift paths into SI are timed with scan enable held low, and the hold

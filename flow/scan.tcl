@@ -1,7 +1,7 @@
 # Scan insertion
 source flow/settings/openroad.tcl
 read_libraries SS
-read_db $build_dir/place.odb
+read_db $build_dir/spares.odb
 set_parasitics
 read_sdc flow/sdc/${level}_func.sdc
 set block [ord::get_db_block]
@@ -18,6 +18,10 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     set inst [sta::sta_to_db_inst $cell]
     set master [$inst getMaster]
     regexp {^([^_]+)(_.*)$} [$master getName] -> function flavour
+    if {[string match spare_* [$inst getName]]} {
+      dict lappend domains $clock [$inst getName]
+      continue
+    }
     if {![dict exists $scan_twins $function]} {
       continue
     }
@@ -31,11 +35,18 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
 
 # Swap each flop for its scan twin in place, with scan enable on SE
 # SDFH has the pins of DFFHQN and SE and SI besides, so the instance is
-# rebuilt under its own name on the same nets, location and group.
+# rebuilt under its own name on the same nets, location and group. The spare
+# flops are scan flops already and only take scan enable.
 set swapped 0
+set spares 0
 dict for {clock names} $domains {
   foreach name $names {
     set inst [$block findInst $name]
+    if {[string match spare_* $name]} {
+      [$inst findITerm SE] connect $scan_enable
+      incr spares
+      continue
+    }
     regexp {^([^_]+)(_.*)$} [[$inst getMaster] getName] -> function flavour
     set twin [[ord::get_db] findMaster [dict get $scan_twins $function]$flavour]
     set nets {}
@@ -62,11 +73,11 @@ dict for {clock names} $domains {
     incr swapped
   }
 }
-puts "swapped $swapped flops for their scan twins, kept [llength $plain] synchronizer first stages plain"
+puts "swapped $swapped flops for their scan twins, kept [llength $plain] synchronizer first stages plain, added $spares spare flops"
 set scan_flops [llength [get_cells -filter "ref_name =~ SDFH*" *]]
 set clocked [llength [all_registers -edge_triggered -cells]]
-if {$scan_flops != $swapped || $clocked < $swapped + [llength $plain]} {
-  utl::error FLW 12 "$scan_flops scan flops and $clocked clocked registers after swapping $swapped flops"
+if {$scan_flops != $swapped + $spares || $clocked < $swapped + $spares + [llength $plain]} {
+  utl::error FLW 12 "$scan_flops scan flops and $clocked clocked registers after swapping $swapped flops and adding $spares spares"
 }
 
 # Centre of an instance in microns

@@ -12,11 +12,12 @@ ci-function:
 	signoff run signoff/rvu_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_lane_function
 	signoff run signoff/rvu_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_function
 
-# Flow through placement of the partition and synthesis of the top; the
-# placement stage stops on an unconstrained endpoint or a constraint that
-# matches nothing
+# Flow through placement and spare cells of the partition and synthesis of
+# the top; the placement stage stops on an unconstrained endpoint or a
+# constraint that matches nothing, the spare stage on a register query that
+# matches too few registers
 ci-flow:
-	$(MAKE) lane-place top-synth
+	$(MAKE) lane-spares top-synth
 
 # Partition views from the placed database, for the top's early check
 CI_VIEWS := build/ci/lane_views

@@ -32,6 +32,35 @@ set route_iterations 30
 set place_density 0.62
 set place_slew_margin 0
 
+# Spare cells
+# Each group holds the mix below and one TIELO and one TIEHI, 3.13 um2 in
+# all. Eleven groups come to 34.5 um2, 2% of release 1.2's 1,731 um2 of
+# standard cells. The register queries name the units that a change is most
+# likely to touch, and each unit's registers are split by place into its
+# number of groups.
+set spare_mix {
+  sdfh  SDFHx1_ASAP7_75t_L  3
+  icg   ICGx2_ASAP7_75t_R   1
+  nand2 NAND2x1_ASAP7_75t_R 3
+  nor2  NOR2x1_ASAP7_75t_R  2
+  aoi21 AOI21x1_ASAP7_75t_R 2
+  oai21 OAI21x1_ASAP7_75t_R 2
+  ao22  AO22x1_ASAP7_75t_R  2
+  xor2  XOR2x2_ASAP7_75t_R  1
+  and2  AND2x2_ASAP7_75t_R  1
+  inv1  INVx1_ASAP7_75t_R   2
+  inv2  INVx2_ASAP7_75t_R   1
+  buf4  BUFx4f_ASAP7_75t_R  1
+}
+set spare_units {
+  bank    {3 {u_bank* p2_bank_select* p2_addr* p3_addr*}}
+  forward {2 {p3_forward_select* u_execute.r_new_select* p3_old_select* p3_new_select*}}
+  alu     {6 {u_execute.g_field* r_word* u_execute.r2_word* u_execute.r3_word*}}
+}
+# A group lands in the nearest 4.32 um bin that it leaves at most 75% full.
+set spare_bin 4.32
+set spare_fill 0.75
+
 # Scan
 # The first stage of each synchronizer stays a plain flop.
 set synchronizer_first_stage {*u_*_sync.first_stage_reg}

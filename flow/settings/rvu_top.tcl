@@ -49,6 +49,37 @@ set place_density 0.60
 # of routing at 0.332 ns against the 0.32 ns limit after a repair without it.
 set place_slew_margin 20
 
+# Spare cells
+# Each group holds the mix below and one TIELO and one TIEHI, 3.13 um2 in
+# all. Fifteen groups come to 47.0 um2, 2% of release 1.2's 2,334 um2 of
+# standard cells. The gather unit runs from the partitions' response pins to
+# the result registers at the east edge, so it takes four groups.
+set spare_mix {
+  sdfh  SDFHx1_ASAP7_75t_L  3
+  icg   ICGx2_ASAP7_75t_R   1
+  nand2 NAND2x1_ASAP7_75t_R 3
+  nor2  NOR2x1_ASAP7_75t_R  2
+  aoi21 AOI21x1_ASAP7_75t_R 2
+  oai21 OAI21x1_ASAP7_75t_R 2
+  ao22  AO22x1_ASAP7_75t_R  2
+  xor2  XOR2x2_ASAP7_75t_R  1
+  and2  AND2x2_ASAP7_75t_R  1
+  inv1  INVx1_ASAP7_75t_R   2
+  inv2  INVx2_ASAP7_75t_R   1
+  buf4  BUFx4f_ASAP7_75t_R  1
+}
+set spare_units {
+  ingress   {3 {u_ingress.*}}
+  translate {4 {u_translate.* t1_* t3_*}}
+  clamp     {2 {u_clamp_counts.*}}
+  gather    {4 {u_gather.* res_data*}}
+  bridge    {2 {u_ahb_slave.* u_bridge_core.*}}
+}
+# The rows here are 76% full after placement, so a group may fill its
+# 4.32 um bin to 90%.
+set spare_bin 4.32
+set spare_fill 0.90
+
 # Scan
 # The first stage of each synchronizer stays a plain flop.
 set synchronizer_first_stage {*u_*_sync.first_stage_reg}
