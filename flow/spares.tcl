@@ -242,7 +242,8 @@ foreach inst [$block getInsts] {
 # A group takes the nearest bin with room for it at most spare_fill full,
 # and its flops the leaf clock of the unit's flop nearest that bin. Its clock
 # gate takes the clock of the unit's nearest gate, or of the level's nearest
-# where the unit has none.
+# where the unit has none. With spare_gate_clock set to tie, its clock input
+# is tied low like the others instead.
 set groups {}
 dict for {unit registers} $unit_registers {
   set count [lindex [dict get $spare_units $unit] 0]
@@ -316,7 +317,13 @@ foreach group $groups {
           continue
         }
         if {$pin eq "CLK"} {
-          $iterm connect [expr {[string match ICG* $master_name] ? $gate_clock : $clock}]
+          if {![string match ICG* $master_name]} {
+            $iterm connect $clock
+          } elseif {$spare_gate_clock eq "tie"} {
+            $iterm connect $low_net
+          } else {
+            $iterm connect $gate_clock
+          }
         } elseif {$pin ne "SE" || [string match ICG* $master_name]} {
           $iterm connect $low_net
         }
@@ -404,8 +411,9 @@ foreach group $groups {
   set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   lappend group_centres [list $x $y]
-  puts $report [format "%-12s %-8s %8.1f %8.1f  %s (%s), %s (%s)" $name $unit $x $y \
-    [$clock getName] $flop_name [$gate_clock getName] $gate_name]
+  set gate_source [expr {$spare_gate_clock eq "tie" ? "tied low" : "[$gate_clock getName] ($gate_name)"}]
+  puts $report [format "%-12s %-8s %8.1f %8.1f  %s (%s), %s" $name $unit $x $y \
+    [$clock getName] $flop_name $gate_source]
 }
 
 # Measure the reach of each unit's registers to the nearest group

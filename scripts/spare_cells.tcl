@@ -113,7 +113,8 @@ puts [format "largest gap between a spare flop and its leaf's mean: %.1f ps at S
 # Count the clock pins that the spares add
 set clock_pins 0
 foreach inst $spares {
-  if {[set iterm [$inst findITerm CLK]] ne "NULL" && [$iterm getNet] ne "NULL"} {
+  set iterm [$inst findITerm CLK]
+  if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![string match spare_*_low [[$iterm getNet] getName]]} {
     incr clock_pins
   }
 }

@@ -59,6 +59,9 @@ set spare_units {
 }
 # A group lands in the nearest 4.32 um bin that it leaves at most 75% full.
 set spare_bin 4.32
+# The spare clock gates take the clock of the nearest gate (gate), or have
+# their clock input tied low (tie).
+set spare_gate_clock gate
 set spare_fill 0.75
 
 # Scan

@@ -78,6 +78,9 @@ set spare_units {
 # The rows here are 76% full after placement, so a group may fill its
 # 4.32 um bin to 90%.
 set spare_bin 4.32
+# The spare clock gates take the clock of the nearest gate (gate), or have
+# their clock input tied low (tie).
+set spare_gate_clock gate
 set spare_fill 0.90
 
 # Scan
