@@ -115,9 +115,11 @@ which is the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make views` | the hand-off views of both levels with their manifest, in `build/handoff/` |
 | `make activity` | the clock gate and memory activity bench on the RTL |
 | `make hold-causes` | the hold buffers of both levels counted by the cause of their earliest path |
+| `make lane-spares`, `make top-spares` | the spare cells of one level after its placement, with `reports/spares.txt`; `make lane-image` draws them in `reports/spares.png` |
+| `make spare-cells` | the spare cells of both final databases: counts, dont_touch marks, ties, scan chains and clock arrival against their leaf |
 | `make block-figures` | placed instances, cell area, hold buffers, clock-tree cells and insertion delay of both levels |
 | `make own` | the own scripts on the final netlists, parasitics and databases (doc/signoff_scripts.rst) |
-| `make ci` | the CI suite: bench, coverage and mutants at both levels, the activity bench, the flow through the partition's placement, early sign-off and the floorplan rules |
+| `make ci` | the CI suite: bench, coverage and mutants at both levels, the activity bench, the flow through the partition's placement and spare cells, early sign-off and the floorplan rules |
 | `make formal` | the forwarding proof of the partition (about 20 minutes) |
 | `signoff run signoff/rvu_lane.toml` | the whole sign-off of the partition; `signoff/rvu_top.toml` for the top, after the partition |
 
