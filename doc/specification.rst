@@ -556,23 +556,31 @@ unit-size gate into one input, adds about 1.2 ps a micron at SS: 20 ps at
 figures of each build are in its ``reports/spares.txt``.
 
 Every input of a spare gate, the flops' data inputs and the clock gate's
-enable and test enable are tied to the group's TIELO. The TIEHI's output and
+clock, enable and test enable are tied to the group's TIELO. The TIEHI's output and
 every spare output stay open. The gates, the clock gate and the tie cells are
 set ``dont_touch``, which the database keeps, so repair and resizing pass them
-by. The flops are not, because the tree builder stops on a ``dont_touch``
+by. The clock gate takes the mark after the tree, since the tree builder
+reconnects the clock pins of gates. The flops are not, because the tree builder stops on a ``dont_touch``
 sink. With a tied data input and no load they take no part in a timed path
 that repair could change.
 
 A spare flop's clock input joins the leaf clock net of the unit's flop
 nearest its group before the tree is built. The tree builder then balances
-it with the registers beside it, so a metal-only change finds a flop
-already on a balanced clock behind the gate of the stage that it serves. The
-spare clock gate takes the clock of the nearest clock gate of its unit, so
-its input is balanced like that gate's. A change that needs a newly gated
-stage can connect the gate's enable and move spare flops onto its output,
-and then sees the gate's own delay as skew. Behind existing gates the spare
-flops cost clock power only while their stage loads (one SDFHx1 clock pin
-each), and the gated-flop share leaves them out (:doc:`signoff_scripts`).
+it with the registers beside it (within 1 ps of its leaf's mean at SS), so a
+metal-only change finds a flop already on a balanced clock behind the gate of
+the stage that it serves. The spare clock gate's clock input is tied low like
+its other inputs. Clocked from its unit's nearest gate's clock, the eleven
+spare gates of the partition added 31 hold buffers at the tree stage, since
+they load the root, and the top's 15 added 162, since they regroup the hubs.
+A change that needs a newly gated stage connects the gate's clock to the
+clock net of the stage's parent gate, its enable to the new logic, and moves
+spare flops onto its output. Those flops then see the gate's own delay, some
+20 ps at SS, as skew against their former leaf, which the change must time.
+
+The spare flops cost clock power only while the gate of their stage passes
+edges, one SDFHx1 clock pin each (33 in the partition, 45 at the top). The
+gated-flop share leaves them out (:doc:`signoff_scripts`), since they gate
+nothing.
 
 The spare flops are stitched into the scan chains with the other flops, in
 their gate's chain segment. A change that uses one then gets a flop that

@@ -59,8 +59,10 @@ set spare_units {
 }
 # A group lands in the nearest 4.32 um bin that it leaves at most 75% full.
 set spare_bin 4.32
-# The spare clock gates take the clock of the nearest gate (gate), or have
-# their clock input tied low (tie).
+# The spare clock gates have their clock input tied low (tie), not taken from
+# the nearest gate's clock (gate). Clocked, their extra loads on the root and
+# the regrouped hubs cost 31 hold buffers at the partition's tree stage and
+# 162 at the top's.
 set spare_gate_clock tie
 set spare_fill 0.75
 
