@@ -574,8 +574,8 @@ spare gates of the partition added 31 hold buffers at the tree stage, since
 they load the root, and the top's 15 added 162, since they regroup the hubs.
 A change that needs a newly gated stage connects the gate's clock to the
 clock net of the stage's parent gate, its enable to the new logic, and moves
-spare flops onto its output. Those flops then see the gate's own delay, some
-20 ps at SS, as skew against their former leaf, which the change must time.
+spare flops onto its output. Those flops then see the gate's own delay as
+skew against their former leaf, which the change must time.
 
 The spare flops cost clock power only while the gate of their stage passes
 edges, one SDFHx1 clock pin each (33 in the partition, 45 at the top). The
