@@ -47,7 +47,6 @@ if {[catch {detailed_placement} message]} {
   write_db $build_dir/place_failed.odb
   error $message
 }
-optimize_mirroring
 check_placement -verbose
 
 # Connect the supplies of the repair buffers
