@@ -347,7 +347,6 @@ if {[catch {detailed_placement} message]} {
   write_db $build_dir/spares_failed.odb
   error $message
 }
-optimize_mirroring
 check_placement -verbose
 global_connect
 
