@@ -290,3 +290,125 @@ port-skew limit. Rows 19 and 20 failed there, and row 19 fails in release
        25.9 ps of hold flat at FF in the trial (55.8 ps in release 1.1). The
        budget was not derived again for the lead.
      - flat timing script (hold into partitions at FF, both modes)
+
+Boundary budgets and spare cells
+--------------------------------
+
+The per-bus partition budgets and the spare-cell plan were worked through in
+the same way. The budgets were timed on release 1.2's final databases, the
+partition alone with its new constraints and the top flat at SS and FF. The
+spare cells were read on the final partition database of the spare-cell
+build and in its ``reports/spares.txt``. An early operand bit (budget
+-10 ps, 2.1 ps from the top, 16.9 ps of hold in the partition alone and
+34.5 ps flat at FF), the late side of the responses, the ports that each
+budget pattern matches, the spare gates' clock inputs (within 5 ps of the
+bank gates' at SS) and the spare cells' masters after repair passed. The
+rows below failed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - Release 1.2's partition, timed alone at FF with the new constraints,
+       meets the -32 ps minimum output delay at ``rsp_value[48]`` with
+       13.0 ps to spare. Flat, the same bit arrives 23.8 ps after the
+       partition's mean clock arrival against the 40 ps budget, 16.2 ps
+       short. The partition's check counts from the early arrival of its
+       reference register (``r_word[81]_reg``, 147.7 ps against the 161.6 ps
+       mean), and flat the launch also takes the early derate on the top's
+       share of the clock path. This makes about 28 ps in all
+       (13.9 + 13.8 ps at ``rsp_value[0]``), which the budget leaves out. A
+       partition that just meets -32 ps would reach
+       ``u_gather.g_lane[1].value[0]_reg`` about 12 ps after the mean,
+       while the top needs 29.6 ps.
+     - medium
+     - none yet. The budget and the check that enforces it measure from
+       different times. Either the minimum output delays are given in the
+       frame of the partition's own check (about -60 ps for ``rsp_value``
+       from these figures), or the flat timing script refers its figures to
+       the reference register's early and late arrival, as the constraints
+       do.
+     - flat timing script (responses, partition_earliest at FF); hold
+       check of the partition alone at FF
+   * - 22
+     - With the 760 ps budget, release 1.2's partition timed alone misses
+       setup from ``req_addr[5]`` to ``p1_addr[5]_reg`` by 9.1 ps at SS. The
+       pin has 129.5 ps to the register, not the 210 ps that the
+       specification derives. The reference register's late arrival is
+       24.1 ps after the mean (295.4 against 271.3 ps), the register's
+       early arrival 36.8 ps before it (234.5 ps), and setup takes 19.6 ps.
+       Most of the rest goes to the hold buffer (HB4xp67, 106.2 ps at SS)
+       that the former 0 ps early budget put behind the pin. In the same
+       way, the P1 gate's clock input is 145.6 ps ahead of the mean at SS
+       (125.7 ps), not some 250 ps, and its enable setup is 69.6 ps. This
+       leaves ``req_valid`` 80.7 ps from the pin to the gate, so it closes
+       with 27.6 ps.
+     - medium
+     - partly. With the 50 ps early budget the address needs no hold
+       buffer, so a rebuilt partition can close. The only figure so far is
+       the tree stage from release 1.2's scan database (+38.1 ps at SS), and
+       no routed build has shown it. The figures of 210 ps and 250 ps in
+       the specification have not been derived again from the reference
+       register's arrival.
+     - setup check of the partition alone at SS (func); flat timing script
+       (req_addr and req_valid latest at SS)
+   * - 23
+     - The bank unit's largest reach of 46.7 um (59 ps) is measured on the
+       placed database. Eight of the unit's 30 registers are the bank read
+       and write gates, which the tree stage then moves beside the macros.
+       ``u_bank3.u_read_gate.u_icg`` moves from (79.6, 42.5) to
+       (123.9, 66.8) um. In the final layout it lies 59.1 um from the
+       nearest group (``alu2``) and 80.3 um from the nearest bank group
+       (``bank1``), about 110 ps by the same estimate. Its clock input
+       arrives at 132.0 ps (SS, early), and the flops of ``bank1`` on
+       ``p2_clk`` at 245.5 ps early and 293.9 ps late. A changed enable
+       launched from such a flop therefore loses about 162 ps of the cycle
+       to skew, ahead of the gate's 70 ps of setup.
+     - low
+     - none yet. The reach would be measured on the final database, and
+       the bank groups placed by the positions of the gates after the tree
+       stage. The specification would give the gates' skew to the spare
+       flops.
+     - not covered; the spare cell check compares each spare flop's clock
+       only with its own leaf
+   * - 24
+     - The specification lets a change move spare flops onto the output of
+       the spare clock gate, and says that they then see the gate's own
+       delay as skew. The spare gate hangs on ``root_clk`` beside the stage
+       gates (``spare_bank1_icg_0`` clock input at 73.5 ps at FF and
+       127.6 ps at SS, early), with no tree below it. After some 30 ps
+       through the gate, such flops would be clocked about 45 ps (FF) and
+       85 ps (SS) ahead of the ``p2_clk`` flops beside them (145.1 and
+       245.5 ps). That is the whole insertion delay below a stage gate, not
+       the gate's delay. By an estimate from these arrivals, the shift link
+       from such a flop to the next flop of its chain segment would then
+       need about 40 ps of hold delay at FF. In a metal-only change, that
+       delay can come only from spare buffers and inverters.
+     - medium
+     - none yet. The spare gate would need a buffer stage that matches
+       the tree below a stage gate, or else the plan would state the skew
+       and the hold delay that such a change must add on its paths and
+       chain links.
+     - not covered; no check times a spare gate's output
+   * - 25
+     - The flops of each group take the clock of the unit's flop nearest
+       the group, and so serve only that flop's stage or gate. Every bank
+       group's flops are on ``p2_clk``, so a change at ``p3_addr`` must
+       first move a clock pin to a ``p3_clk`` leaf. At the top, the flops
+       of ``bridge0`` are on ``u_ahb_slave.scratch_clk``, which pulses only
+       on a scratch-register write or in reset. The flops of ``bridge1``
+       are on ``clk``, so the AHB slave has no spare flop on a running
+       ``hclk`` leaf.
+     - medium
+     - none yet. Each group would take a leaf of the unit's ungated clock,
+       or of the stage that it serves as named in the plan (at the top, an
+       ``hclk`` leaf for the bridge groups). The specification would list
+       each group's clock.
+     - not covered; ``reports/spares.txt`` lists the clocks but no check
+       reads them
