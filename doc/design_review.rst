@@ -296,7 +296,9 @@ Boundary budgets and spare cells
 
 The per-bus partition budgets and the spare-cell plan were worked through in
 the same way. The budgets were timed on release 1.2's final databases, the
-partition alone with its new constraints and the top flat at SS and FF. The
+partition alone with its new constraints at SS and FF and the top flat at
+FF, with the top's SS figures from the flat timing script's run on the same
+databases. The
 spare cells were read on the final partition database of the spare-cell
 build and in its ``reports/spares.txt``. An early operand bit (budget
 -10 ps, 2.1 ps from the top, 16.9 ps of hold in the partition alone and
