@@ -560,9 +560,10 @@ clock, enable and test enable are tied to the group's TIELO. The TIEHI's output 
 every spare output stay open. The gates, the clock gate and the tie cells are
 set ``dont_touch``, which the database keeps, so repair and resizing pass them
 by. The clock gate takes the mark after the tree, since the tree builder
-reconnects the clock pins of gates. The flops are not, because the tree builder stops on a ``dont_touch``
-sink. With a tied data input and no load they take no part in a timed path
-that repair could change.
+reconnects the clock pins of gates. The flops are not, because the tree
+builder stops on a ``dont_touch`` sink. With a tied data input their only
+timed path is the scan link from their output, which repair may buffer like
+any other.
 
 A spare flop's clock input joins the leaf clock net of the unit's flop
 nearest its group before the tree is built. The tree builder then balances
@@ -574,8 +575,10 @@ spare gates of the partition added 31 hold buffers at the tree stage, since
 they load the root, and the top's 15 added 162, since they regroup the hubs.
 A change that needs a newly gated stage connects the gate's clock to the
 clock net of the stage's parent gate, its enable to the new logic, and moves
-spare flops onto its output. Those flops then see the gate's own delay as
-skew against their former leaf, which the change must time.
+spare flops onto its output. Without a tree below that gate, those flops
+then clock some 85 ps (SS) and 45 ps (FF) ahead of their former leaf, so the
+change must time them and give their scan link hold delay (design review,
+row 24).
 
 The spare flops cost clock power only while the gate of their stage passes
 edges, one SDFHx1 clock pin each (33 in the partition, 45 at the top). The
@@ -645,8 +648,10 @@ Every budget at a partition pin counts from the mean clock arrival at the
 partition's own registers, which the top's tree balances 20 ps (SS) after the
 arrival at its own registers. Each bus takes the latest and the earliest
 arrival that the top as built gives it, measured flat on the final databases
-of release 1.2 (the top's worst over the four partitions), with 30 ps of
-margin on the latest and 10 ps on the earliest, rounded outwards to 5 ps.
+of release 1.2 (the top's worst over the four partitions), with at least
+30 ps of margin on the latest and 10 ps on the earliest. The latest budgets
+are rounded up to 10 ps, and a bus with more than that margin keeps its
+release 1.2 budget, and the earliest are rounded down to 5 ps.
 
 .. list-table::
    :header-rows: 1
@@ -708,10 +713,13 @@ margin on the latest and 10 ps on the earliest, rounded outwards to 5 ps.
      - the top's scan input ports
 
 The partition's latest budget leaves it the rest of the cycle less 30 ps of
-uncertainty, so the translated address has 210 ps from pin to its P1
-register. ``req_valid`` enables the P1 gate, whose clock runs some 250 ps
-ahead of the registers, and takes 650 ps, within which that gate closes at
-SS. The earliest budgets of the operands and the condition lie before the
+uncertainty, counted from its reference register's late arrival, which lies
+some 24 ps (SS) after the mean. The translated address therefore has about
+130 ps from pin to its P1 register, whose clock may run some 37 ps before the
+mean, and it needs no hold delay there, since it arrives at least 50 ps after
+the mean at FF. ``req_valid`` enables the P1 gate, whose clock runs some
+146 ps (SS) ahead of the mean, and its 650 ps leave that gate about 28 ps of
+setup slack in release 1.2's partition. The earliest budgets of the operands and the condition lie before the
 mean arrival, because the top's tree may clock a driving register ahead of
 the partition's registers by more than its clock-to-output. The address,
 opcode and valid paths pass the top's translation and request logic and
@@ -747,10 +755,13 @@ partition meets by hold delay behind its P5 registers.
      - -17 ps
 
 The earliest arrival budget of a response is its minimum output delay taken
-from the 8 ps hold uncertainty. The flat timing script reports both levels
-against every budget of this section on each build and fails on a miss
-(:doc:`signoff_scripts`, Partition budgets). The figures of the build that a
-release comes from are given in :doc:`integration`.
+from the 8 ps hold uncertainty. The partition's sign-off judges its own side
+of every budget, in the frame of its constraints, whose reference register
+takes the derates on its clock path. The flat timing script measures the top
+against every budget of this section from the mean arrival on each build and
+fails on a miss, and prints the partition's side for comparison, which reads
+some 28 ps earlier there at FF (design review, row 21). The figures of the
+build that a release comes from are given in :doc:`integration`.
 
 Every data input of a partition switches within 15 to 100 ps. The views are
 characterized at 100 ps (SS and TT) and 15 ps (FF) and carry a 100 ps

@@ -103,21 +103,24 @@ for session in "${sessions[@]}"; do
   done
 done
 
-# Judge the partition pins against their budgets
-# Each top session writes five figures for each of the four partitions.
+# Judge the top's side of the partition pins against their budgets
+# Each top session writes the number of figures that it owes; the partition's
+# own side of the responses is printed, since its sign-off judges it.
 for session in "${sessions[@]}"; do
   [[ $session == rvu_top_* ]] || continue
   label=$(echo ${session#rvu_top_} | tr _ ' ')
   echo
   echo "$label: partition pins against the partition's budgets, ps from its mean clock arrival"
-  count=$(awk '$1 == "budget" || $1 == "budget_skipped"' $out/$session.summary | wc -l)
-  if [ "$count" -ne 20 ]; then
-    failures+=("$count of 20 budget figures in $label")
+  count=$(awk '$1 == "budget" || $1 == "budget_skipped" || $1 == "budget_partition"' $out/$session.summary | wc -l)
+  expected=$(awk '$1 == "budget_expected" { print $2 }' $out/$session.summary)
+  if [ -z "$expected" ] || [ "$count" -ne "$expected" ]; then
+    failures+=("$count of ${expected:-unknown} budget figures in $label")
   fi
-  awk '$1 == "budget_skipped" { printf "  %-8s %-13s %-19s not timed, setup from the scan inputs is cut in this mode\n", $2, $3, $4 }
-       $1 == "budget" {
+  awk '$1 == "budget_skipped" { printf "  %-8s %-15s %-19s not timed, setup from the scan inputs is cut in this mode\n", $2, $3, $4 }
+       $1 == "budget" || $1 == "budget_partition" {
          met = ($6 == "<=") ? ($5 <= $7) : ($5 >= $7)
-         printf "  %-8s %-13s %-19s %8.1f %s %7.1f  %-6s %s\n", $2, $3, $4, $5, $6, $7, met ? "met" : "missed", $8
+         verdict = ($1 == "budget") ? (met ? "met" : "missed") : "shown"
+         printf "  %-8s %-15s %-19s %8.1f %s %7.1f  %-6s %s\n", $2, $3, $4, $5, $6, $7, verdict, $8
        }' $out/$session.summary
   while read -r partition group figure value limit; do
     failures+=("$(printf "%s %s %s %.1f ps against %.1f ps in %s" $partition $group $figure $value $limit "$label")")
@@ -144,5 +147,5 @@ if [ ${#failures[@]} -gt 0 ]; then
   echo "FAIL flat timing: $(IFS=';'; echo "${failures[*]}" | sed 's/;/; /g')"
   exit 1
 fi
-printf "PASS flat timing: worst setup %.1f ps and hold %.1f ps over both modes at SS and FF, every partition pin within its budget\n" \
+printf "PASS flat timing: worst setup %.1f ps and hold %.1f ps over both modes at SS and FF, the top within every partition budget\n" \
   $worst_setup $worst_hold

@@ -368,7 +368,10 @@ proc top_required {hierarchical side} {
 #   partition_earliest (FF)  earliest response arrival, at least hold uncertainty - output -min
 #   top_hold_required (FF)   the top's hold required time, at most hold uncertainty - output -min
 # Setup from the scan inputs is cut in functional mode, so their latest
-# arrival is timed in shift mode only.
+# arrival is timed in shift mode only. The partition's own side of the
+# response budgets is judged by its sign-off, in the frame of its
+# constraints, whose reference register and derates differ from this mean by
+# some 28 ps at FF, so those two figures are printed here for comparison only.
 if {$level eq "rvu_top"} {
   set side [expr {$corner eq "SS" ? "max" : "min"}]
   set pin_groups {
@@ -381,6 +384,11 @@ if {$level eq "rvu_top"} {
   if {![dict exists $latencies clk]} {
     error "clk reaches no register"
   }
+  set expected 0
+  foreach {group selection} $pin_groups {
+    incr expected [expr {[lindex $selection 0] eq "input" ? 1 : 2}]
+  }
+  puts $summary "budget_expected [expr {$expected * [llength $lanes]}]"
   foreach lane $lanes {
     set name [get_full_name $lane]
     set times {}
@@ -458,9 +466,10 @@ if {$level eq "rvu_top"} {
           continue
         }
         lassign $worst margin value limit relation pin
-        puts [format "budget %-8s %-12s %-18s %8.1f ps %s %6.1f ps, margin %7.1f ps at %s" \
-          $name $group $figure $value $relation $limit $margin $pin]
-        puts $summary "budget $name $group $figure $value $relation $limit $pin"
+        set key [expr {$figure in {partition_latest partition_earliest} ? "budget_partition" : "budget"}]
+        puts [format "%s %-8s %-12s %-18s %8.1f ps %s %6.1f ps, margin %7.1f ps at %s" \
+          $key $name $group $figure $value $relation $limit $margin $pin]
+        puts $summary "$key $name $group $figure $value $relation $limit $pin"
       }
     }
   }

@@ -37,10 +37,9 @@ set core [at_mean_arrival clk]
 # Each bus has the latest and earliest arrival that the top gives it, counted
 # from the partition's mean clock arrival, with 30 ps late and 10 ps early of
 # margin (specification, Partition boundary). The translated address crosses
-# the spine after the base add and takes 760 ps, which leaves the partition
-# 210 ps to its P1 register. The valid bit enables the P1 gate, whose clock
-# runs ahead of the tree, so it keeps 650 ps. The operand lines follow those
-# of req_op*, which they replace on the operand pins.
+# the spine after the base add and takes 760 ps. The valid bit enables the P1
+# gate, whose clock runs ahead of the tree, so it keeps 650 ps. The operand
+# lines follow those of req_op*, which they replace on the operand pins.
 set_input_delay {*}$core -max 760 [get_ports req_addr*]
 set_input_delay {*}$core -min 50 [get_ports req_addr*]
 set_input_delay {*}$core -max 600 [get_ports req_op*]
