@@ -259,3 +259,4 @@ placement. Hold, overflow and DRC columns stay empty until routing.
    clean_signoff
    hold_buffers
    rtl_freeze
+   repeatability
