@@ -330,14 +330,16 @@ rows below failed.
        ``u_gather.g_lane[1].value[0]_reg`` about 12 ps after the mean,
        while the top needs 29.6 ps.
      - medium
-     - none yet. The budget and the check that enforces it measure from
-       different times. Either the minimum output delays are given in the
-       frame of the partition's own check (about -60 ps for ``rsp_value``
-       from these figures), or the flat timing script refers its figures to
-       the reference register's early and late arrival, as the constraints
-       do.
-     - flat timing script (responses, partition_earliest at FF); hold
-       check of the partition alone at FF
+     - partly. The partition's sign-off judges its side of each budget in
+       the frame of its constraints, and the flat timing script judges only
+       the top's side and prints the partition's for comparison
+       (specification, Partition boundary). The two frames still differ by
+       about 28 ps at FF, so a partition that just meets its minimum output
+       delay can leave a gather register less hold than the budget
+       implies. Flat timing's hold check of every path covers that case
+       on each build.
+     - partition sign-off (output hold at FF); flat timing script (hold of
+       every path, and the top's hold requirement at the responses)
    * - 22
      - With the 760 ps budget, release 1.2's partition timed alone misses
        setup from ``req_addr[5]`` to ``p1_addr[5]_reg`` by 9.1 ps at SS. The
@@ -393,10 +395,10 @@ rows below failed.
        need about 40 ps of hold delay at FF. In a metal-only change, that
        delay can come only from spare buffers and inverters.
      - medium
-     - none yet. The spare gate would need a buffer stage that matches
-       the tree below a stage gate, or else the plan would state the skew
-       and the hold delay that such a change must add on its paths and
-       chain links.
+     - partly. The specification (Spare cells) now states the skew and that
+       such a change must give the chain link hold delay. The spare gate's
+       clock input is tied low in the built design, so the change also
+       connects it. No buffer stage matches the tree below a stage gate.
      - not covered; no check times a spare gate's output
    * - 25
      - The flops of each group take the clock of the unit's flop nearest
