@@ -235,16 +235,30 @@ def arrival_table(path, odb):
 
 
 BUDGET_ROWS = (
-    ("requests", "``req_*``", "latest", "SS", "latest arrival"),
-    ("requests", "``req_*``", "earliest", "FF", "earliest arrival"),
+    ("req_addr", "``req_addr``", "latest", "SS", "latest arrival"),
+    ("req_addr", "``req_addr``", "earliest", "FF", "earliest arrival"),
+    ("req_op", "``req_op``", "latest", "SS", "latest arrival"),
+    ("req_op", "``req_op``", "earliest", "FF", "earliest arrival"),
+    ("req_operand", "``req_operand``", "latest", "SS", "latest arrival"),
+    ("req_operand", "``req_operand``", "earliest", "FF", "earliest arrival"),
+    ("req_pkt_operand", "``req_pkt_operand``", "latest", "SS", "latest arrival"),
+    ("req_pkt_operand", "``req_pkt_operand``", "earliest", "FF", "earliest arrival"),
+    ("req_cond", "``req_cond``", "latest", "SS", "latest arrival"),
+    ("req_cond", "``req_cond``", "earliest", "FF", "earliest arrival"),
+    ("req_valid", "``req_valid``", "latest", "SS", "latest arrival"),
+    ("req_valid", "``req_valid``", "earliest", "FF", "earliest arrival"),
     ("gate_enables", "``clk_en``, ``rst_n``", "latest", "SS", "latest arrival"),
     ("gate_enables", "``clk_en``, ``rst_n``", "earliest", "FF", "earliest arrival"),
     ("scan_inputs", "``scan_in``", "latest", "SS", "latest arrival"),
     ("scan_inputs", "``scan_in``", "earliest", "FF", "earliest arrival"),
-    ("responses", "``rsp_*``", "partition_latest", "SS", "partition's latest arrival"),
-    ("responses", "``rsp_*``", "top_need", "SS", "top's need"),
-    ("responses", "``rsp_*``", "partition_earliest", "FF", "partition's earliest arrival"),
-    ("responses", "``rsp_*``", "top_hold_required", "FF", "top's hold required time"),
+    ("rsp_value", "``rsp_value``", "top_need", "SS", "top's need"),
+    ("rsp_value", "``rsp_value``", "partition_latest", "SS", "partition's latest arrival, shown"),
+    ("rsp_value", "``rsp_value``", "top_hold_required", "FF", "top's hold required time"),
+    ("rsp_value", "``rsp_value``", "partition_earliest", "FF", "partition's earliest arrival, shown"),
+    ("rsp_status", "``rsp_status``", "top_need", "SS", "top's need"),
+    ("rsp_status", "``rsp_status``", "top_hold_required", "FF", "top's hold required time"),
+    ("rsp_valid", "``rsp_valid``", "top_need", "SS", "top's need"),
+    ("rsp_valid", "``rsp_valid``", "top_hold_required", "FF", "top's hold required time"),
 )
 
 
@@ -261,7 +275,7 @@ def budget_table(flat_dir, mode):
                 fields = line.split()
                 if fields and fields[0] == "reference" and len(fields) == 3:
                     references[corner][fields[1]] = float(fields[2])
-                elif fields and fields[0] == "budget" and len(fields) == 8:
+                elif fields and fields[0] in ("budget", "budget_partition") and len(fields) == 8:
                     partition, group, figure, value, relation, limit, pin = fields[1:]
                     figures[(group, figure, partition)] = (float(value), relation, float(limit), pin)
                 elif fields and fields[0] == "budget_skipped" and len(fields) == 6:
@@ -285,15 +299,17 @@ def budget_table(flat_dir, mode):
                 cells.append("not timed")
                 continue
             margin = limit - value if relation == "<=" else value - limit
-            cells.append(f"{value:.1f}" if margin >= 0 else f"**{value:.1f}**")
+            shown = figure.startswith("partition_")
+            cells.append(f"{value:.1f}" if margin >= 0 or shown else f"**{value:.1f}**")
             if worst is None or margin < worst[0]:
                 worst = (margin, budget, pin)
         if worst is not None:
             budget = worst[1]
         rows.append([pins, label, corner, budget, *cells, f"``{worst[2]}``" if worst else ""])
     lines = [f"From {' and '.join(sources)}, written by ``scripts/flat_timing.sh``, in ps from each "
-             f"partition's mean clock arrival (the first two rows from the clock pin). Figures that miss "
-             f"their budget are in bold.", ""]
+             f"partition's mean clock arrival (the first two rows from the clock pin). Figures of the top "
+             f"that miss their budget are in bold. The partition's own side, marked shown, is judged by its "
+             f"sign-off in the frame of its constraints.", ""]
     lines += list_table((14, 16, 7, 10, 8, 8, 8, 8, 21),
                         ["Pins", "Figure", "Corner", "Budget", *[f"``{name}``" for name in partitions],
                          "Worst pin"], rows)
