@@ -5,34 +5,34 @@ rvu_lane,bench_packets_in_window,3422
 rvu_lane,bench_packets_per_cycle,1
 rvu_lane,bench_window_end_ns,8232.5
 rvu_lane,bench_window_start_ns,2232.5
-rvu_lane,cell_area_um2,1655.73
+rvu_lane,cell_area_um2,1701.12
 rvu_lane,core_area_um2,9025.22
 rvu_lane,die_area_um2,9465.07
 rvu_lane,excepted_endpoints,0
 rvu_lane,exceptions,2
-rvu_lane,hold_slack_ns,0.011004
+rvu_lane,hold_slack_ns,0.010575
 rvu_lane,period_ns,1
-rvu_lane,power_mw,57.5946
-rvu_lane,setup_slack_ns,0.025504
+rvu_lane,power_mw,57.6904
+rvu_lane,setup_slack_ns,0.023042
 rvu_lane,synth_cells,10782
-rvu_lane,timed_endpoints,7696
-rvu_lane,wire_length_um,145451
+rvu_lane,timed_endpoints,7762
+rvu_lane,wire_length_um,145979
 rvu_top,bench_ahb_read_wait_cycles,28
 rvu_top,bench_latency_cycles,10
 rvu_top,bench_packets_in_window,3422
 rvu_top,bench_packets_per_cycle,1
 rvu_top,bench_window_end_ns,8232.5
 rvu_top,bench_window_start_ns,2232.5
-rvu_top,cell_area_um2,2230.67
+rvu_top,cell_area_um2,2269.55
 rvu_top,core_area_um2,54658
 rvu_top,die_area_um2,55725.7
 rvu_top,excepted_endpoints,332
 rvu_top,exceptions,11
-rvu_top,hold_slack_ns,0.006608
+rvu_top,hold_slack_ns,0.009962
 rvu_top,max_delays_ns,11
 rvu_top,period_ns,1
-rvu_top,power_mw,257.104
-rvu_top,setup_slack_ns,0.023194
+rvu_top,power_mw,257.6
+rvu_top,setup_slack_ns,0.025311
 rvu_top,synth_cells,10067
-rvu_top,timed_endpoints,13772
-rvu_top,wire_length_um,223126
+rvu_top,timed_endpoints,13862
+rvu_top,wire_length_um,224505
