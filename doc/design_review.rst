@@ -271,11 +271,19 @@ port-skew limit. Rows 19 and 20 failed there, and row 19 fails in release
        27.0 ps, but a partition that used its own share would fail at the top
        by about 100 ps.
      - medium
-     - none yet. The 600 ps split of the T3-to-P1 cycle has not been derived
-       again from the top's request path as built, and the design changes
-       neither the budget nor the path.
-     - flat timing script (setup into partitions at SS); the top's sign-off
-       times the requests against the partition's view, not this budget
+     - partly. Each request bus takes the latest arrival of the top as
+       built in release 1.2 with at least 30 ps of margin: 760 ps for
+       ``req_addr`` and 650 ps for ``req_valid`` (specification, Partition
+       boundary), in the partition's constraints and sign-off ports, and the
+       partition closes on them (setup +23.0 ps at SS in the clean run of
+       ``e2627ad``). In the same run the top's address reaches
+       ``u_lane3/req_addr[7]`` 837.4 ps after the mean, since the top's flow
+       times the requests against the views, which lost the address pins'
+       hold buffers and so require less of it. The top's flow does not yet
+       constrain its request paths to the budget (``signoff/pending``, row
+       ``partition_budgets``).
+     - flat timing script (the top's latest arrival at every request bus
+       against its budget, SS, both modes); the partition's sign-off
    * - 20
      - With the top's registers 20 ps (SS) ahead of the partitions, the
        driving registers of the requests sit up to 30 ps (FF) ahead of
@@ -285,11 +293,15 @@ port-skew limit. Rows 19 and 20 failed there, and row 19 fails in release
        ``u_lane0``, arrives 7.4 ps before the partition's mean arrival at FF
        with the launch clock early-derated, at 31 of its 146 pins.
      - low
-     - none yet. The partition's hold buffers behind its pins were sized to
-       its 0 ps budget with the repair's margins, and the requests keep
-       25.9 ps of hold flat at FF in the trial (55.8 ps in release 1.1). The
-       budget was not derived again for the lead.
-     - flat timing script (hold into partitions at FF, both modes)
+     - fixed in release 1.3. Each request bus takes the earliest arrival of
+       the top as built with at least 10 ps of margin: -10 ps for
+       ``req_operand``, -5 ps for ``req_cond``, and 35 to 50 ps for the
+       address, opcode and valid bits, whose paths are long. The partition's
+       hold repair closes on them, and in the clean run of ``e2627ad`` the
+       top's earliest operand arrives 4.9 ps after the mean
+       (``u_lane1/req_operand[7]``), and every bus within its budget.
+     - flat timing script (the top's earliest arrival at every request bus
+       against its budget, FF, both modes); the partition's sign-off
 
 Boundary budgets and spare cells
 --------------------------------

@@ -1,26 +1,24 @@
-Release 1.2
+Release 1.3
 ===========
 
-Release 1.2 of Zogno-RVU is commit ``5ce437a`` of the main branch. Its
-databases come from one uninterrupted ``make signoff
-SIGNOFF_FLAGS=--record`` on a clean clone of commit ``dde2f1c``, which
+Release 1.3 of Zogno-RVU is the commit of the main branch that adds this
+section. Its databases come from one uninterrupted ``make signoff
+SIGNOFF_FLAGS=--record`` on a clean clone of commit ``e2627ad``, which
 rebuilt both levels, signed each off, and ran ``make own`` and ``make views``
-in 146 min 44 s. The one commit after it, ``5ce437a``, changes only
-documents, run records, pictures, ``runs/signoff.csv``, ``signoff/pending`` and the
-integration notes' generated tables. The release bars of the sign-off command
-were applied to each level with ``signoff run signoff/LEVEL.toml --release``.
-The run record "Hold buffers at their cause" gives the details, and also a
-first build of release 1.2 that was continued at its routed repair and is
-not released.
+in 174 min, with exit status 2 because the top's sign-off and the flat
+timing script failed. The commits after it change only documents, run records,
+pictures, ``runs/signoff.csv``, ``signoff/pending``, the integration notes'
+generated tables and the build comparison script. The release bars of the
+sign-off command were applied to each level with ``signoff run
+signoff/LEVEL.toml --release``. The run record "Release 1.3: spare cells and
+partition budgets" gives the details.
 
-Later commits on main are not part of the release. The first of them makes
-the routed repair run in two rounds, the second from an extraction of the
-first, which was measured only as a continuation of the release's build
-(run record, "A second round of the routed repair").
-
-Release 1.2 builds the clock trees and scan chains of both levels anew
-(specification, Clock trees), so that far fewer paths need hold buffers.
-The RTL did not change.
+Release 1.3 prepares the block for a functional change made in metal alone.
+Both levels carry spare cells on their base layers (specification, Spare
+cells), and a rebuild of the release commit gives the released databases
+again, so that such a change can be applied to them. The partition's pins
+take budgets derived from the top as built (specification, Partition
+boundary). The RTL did not change.
 
 Verdicts
 --------
@@ -36,16 +34,24 @@ Verdicts
      - ``SIGNOFF PASS``, 29 checks
      - nothing
    * - ``rvu_top``
-     - ``SIGNOFF PASS``, 30 checks
-     - nothing
+     - ``SIGNOFF FAIL``, 29 passed, ``equiv`` failed
+     - ``rvu_top:equiv:registers``, a ``tool:`` row (``SIGNOFF OPEN`` in a
+       plain run)
 
-Both levels are signed off, and every own script of ``make own`` passes on
-the same databases. Two of the project's own rows stand in
-``signoff/pending``: ``hold_buffers``, since the target of one hold buffer
-for every four flops is not met, and ``hold_slack``, since the top's hold at
-FF lies 0.4 ps under release 1.1's.
+The partition is signed off. The top passes 28 of its checks, and ``equiv``
+leaves the next state of two spare flops undecided at the sign-off command's
+fixed limit of 1,000 solver conflicts, which its patience setting does not
+raise. Both flops take D from their group's TIELO and SE from ``scan_en``,
+so with ``scan_en`` at 0, the mode that the check compares, their next state
+is 0. The item stands in ``signoff/pending`` as a ``tool:`` row, so the top's
+sign-off is open and its release bars fail, and the top is not signed off
+until the command decides those two registers. Every own script of ``make
+own`` passes on the same databases but the flat timing script, which meets
+every path and fails on the translated address's budget (below). The
+project's own rows ``hold_buffers`` and ``partition_budgets`` stand in
+``signoff/pending``; ``hold_slack`` is cleared.
 
-Against release 1.1
+Against release 1.2
 -------------------
 
 .. list-table::
@@ -53,23 +59,63 @@ Against release 1.1
    :widths: 40 15 15 15 15
 
    * - Figure
-     - Partition 1.1
      - Partition 1.2
-     - Top 1.1
+     - Partition 1.3
      - Top 1.2
-   * - Hold buffers
-     - 1,234
-     - 508
-     - 2,552
-     - 1,363
+     - Top 1.3
    * - Setup at SS, hold at FF (ps, sign-off)
-     - +6.7, +9.9
      - +25.5, +11.0
-     - +19.5, +7.0
+     - +23.0, +10.6
      - +23.2, +6.6
+     - +25.3, +10.0
+   * - Flat setup at SS, hold at FF (ps)
+     -
+     -
+     - +25.5, +6.6
+     - +19.3, +7.7
+   * - Hold buffers
+     - 508
+     - 609
+     - 1,363
+     - 1,315
+   * - Spare cells, their area (um2)
+     - 0
+     - 253, 34.5
+     - 0
+     - 345, 47.0
+   * - Standard-cell area (um2)
+     - 1,731.1
+     - 1,776.5
+     - 2,334.2
+     - 2,373.1
 
 The run record gives the power, area, clock-tree and insertion figures of
 both releases.
+
+Spare cells
+-----------
+
+The partition carries 253 spare cells in 11 groups (34.5 um2) and the top
+345 in 15 groups (47.0 um2), about 2% of each level's standard-cell area.
+The integration notes (Spare cells) give their names, connections and
+checks.
+
+A rebuild repeats
+-----------------
+
+The placement, scan and tree stages no longer run ``optimize_mirroring``,
+which the installed OpenROAD does not repeat (run record "Repeatability of
+the flow"). Two builds of commit ``e2627ad`` from empty build folders, side
+by side at 8 threads, gave the same DEF of every stage database of both
+levels, the same netlists, parasitics and partition views, the same GDS of
+both levels with the dates of its records masked and by an XOR of every
+layer, and the same hand-off views, whose manifests differ only in the
+SHA-256 of the date-carrying GDS and SPEF files and in the clean run's dirty
+flag, set by its ``--record`` (``scripts/compare_builds.py``). The
+``.odb`` files from global routing on differ as files, in the order of their
+pin access points, while their DEF agree. A rebuild of the release commit
+therefore gives the released layout again, on which a metal-only change can
+be made.
 
 Figures against the targets
 ---------------------------
@@ -86,30 +132,32 @@ Hand-off views
 the final databases, with ``manifest.csv`` listing each file, its size, its
 SHA-256 and the commit it was built from. The integration notes give the list
 of views and how to read them. Nothing generated is committed, so you rebuild
-the views with ``make signoff`` (about two and a half hours on 8 threads), or with
+the views with ``make signoff`` (about three hours on 8 threads), or with
 ``make lane top views`` when the sign-off itself is not wanted.
 
 Known limits
 ------------
 
+* The top's ``equiv`` check leaves two spare flops undecided (above), so the
+  top is not signed off.
+* The translated address reaches the partitions up to 837.4 ps after their
+  mean clock arrival at SS, against the 760 ps that the partition's
+  constraints give the top (design review, row 19). Every path meets setup,
+  by +26.4 ps at sign-off and +31.1 ps flat, but a partition that used its
+  whole share would fail at the top by up to 77 ps.
+* The top holds 1,315 hold buffers for 2,753 flops and each partition 609
+  for 1,401, against one for every four flops.
 * The SRAM views (fakeram and fakeregfile) are typical-only, so every path
   through a macro is timed with a 10% derate either way, and the macros' power
   is an estimate of each accessed every cycle.
-* The top holds 1,363 hold buffers for 2,753 flops and each partition
-  508 for 1,401. The request and ingress pins take one a bit, and the
-  partition's P1 to P3 stages most of the rest (run record "Hold buffers at
-  their cause").
-* The top's registers are clocked 20 ps (SS) ahead of the partitions'. The
-  earliest requests reached a partition some 7 ps before its 0 ps early
-  budget in the trial of design review row 20, which its own hold buffers
-  cover.
-* The top's hold slack at FF is +6.6 ps, 0.4 ps under release 1.1's +7.0 ps
-  (``signoff/pending``, row ``hold_slack``).
-* A rebuild gives a database of its own: the tree stage's mirroring pass
-  is not repeatable in the installed OpenROAD, so hold-buffer counts and
-  slacks of a rebuild differ by some tens of buffers and a few ps.
+* The spare cells have not been used in a trial change. A spare clock gate's
+  output has no tree, and a bank group's flops lie up to 59 um from the bank
+  gates that the tree stage moves beside the macros (design review, rows 23
+  to 25).
 * The routed repair's detailed route runs over the whole top.
 
-Release 1.1 was taken from the clean run of commit ``e52dc78`` with 2,552
+Release 1.2 was taken from the clean run of commit ``dde2f1c`` with 1,363
+hold buffers at the top and 508 in each partition, and its top's hold slack
+at FF lay 0.4 ps under release 1.1's. Release 1.1 was taken from the clean run of commit ``e52dc78`` with 2,552
 hold buffers at the top and 1,234 in each partition. Release 1.0 was taken
 from the clean build of commit ``b27c2fc``.

@@ -441,7 +441,7 @@ path's slack for setup, or less the slack for hold.
      - ``top_hold_required``, the top's hold required time
      - at most the hold uncertainty less the ``-min`` output delay
 
-On the responses both levels are held to one point in time. The partition's
+On the responses both levels are held to one budget. The partition's
 own sign-off makes its arrival no later than T less the uncertainty and the
 ``-max`` delay, and the top must not require the data earlier. The
 uncertainty of the partition's SDC is counted once, as each level's own timing
@@ -453,11 +453,20 @@ partitions' ``scan_in`` pins have no latest arrival in that mode. The script
 writes them as not timed, and shift mode times them against the shift
 budget. Any other pin without a timed figure stops the session.
 
-For each partition, pin group and figure, the log and the summary hold one
-line with the figure at the worst pin, its limit and the pin's name. The script
-lists them for every session of the top at the end. The run fails on every
-figure that misses its limit, and when a session of the top writes fewer than
-its 20 figures.
+The pins are grouped by bus (``req_addr``, ``req_op``, ``req_operand``,
+``req_pkt_operand``, ``req_cond``, ``req_valid``, ``clk_en`` and ``rst_n``,
+``scan_in``, ``rsp_value``, ``rsp_status``, ``rsp_valid``), and each pin is
+held to its own budget. For each partition, bus and figure, the log and the
+summary hold one line with the figure at the worst pin, its limit and the
+pin's name. The script lists them for every session of the top at the end.
+The run fails on every figure of the top that misses its limit, and when a
+session of the top writes another number of figures than it owes (56 in each
+session, written as ``budget_expected``). The partition's own figures
+``partition_latest`` and ``partition_earliest`` are printed as shown, not
+judged, because the partition's sign-off judges its side of each budget in
+the frame of its constraints, whose reference register takes the derates on
+its clock path and reads some 28 ps later at FF than this mean (design
+review, row 21).
 
 The run passes when setup and hold WNS of the flat top are at least 0 in both
 modes at both corners and every partition figure is met. The paths go to ``build/scripts/flat/LEVEL_MODE_CORNER.txt``

@@ -213,7 +213,9 @@ change, and a shift link joins two leaves only where the chain moves on to
 the next leaf.
 
 The ingress, request and response registers are clocked with the others.
-Their 0 ps early budget counts from a register near the mean arrival, whose
+Their early budgets (0 ps at the ingress pins, and those of Partition
+boundary at the partition's pins) count from a register near the mean
+arrival, whose
 clock path the timer treats as unshared with the capturing register's, so
 both latencies carry the derates in full. That is 0.05 times twice the
 latency at FF, about 30 ps at the top and 16 ps in a partition. With the
@@ -223,8 +225,10 @@ would have to be clocked about 45 ps (SS) ahead of the mean, at the edge of
 the 50 ps port-skew limit. At the top the ingress registers sit behind
 gates whose enables come from the ingress pins within about 20 ps of a setup
 miss, so their gates cannot be clocked earlier either. These registers
-therefore keep a hold buffer behind most bits, and the count falls only with
-the insertion delay.
+therefore keep a hold buffer behind most bits where the early budget lies
+near 0 ps, and the count falls only with the insertion delay. The address,
+opcode and valid pins of a partition, whose budgets lie 35 to 50 ps after the
+mean, need none.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -525,34 +529,38 @@ than 75% full (90% at the top, whose rows are fuller):
    * - top
      - ingress decode (``u_ingress``)
      - 3
-     - 15.0 um
-     - 7.2 um
+     - 14.8 um
+     - 6.7 um
    * - top
      - translation (``u_translate``, ``t1_*``, ``t3_*``)
      - 4
-     - 19.6 um
-     - 8.1 um
+     - 20.3 um
+     - 7.5 um
    * - top
      - clamp counts (``u_clamp_counts``)
      - 2
-     - 34.1 um
-     - 12.3 um
+     - 29.4 um
+     - 13.3 um
    * - top
      - gather (``u_gather``, ``res_data``)
      - 4
-     - 39.3 um
-     - 16.3 um
+     - 53.4 um
+     - 16.2 um
    * - top
      - AHB bridge (``u_ahb_slave``, ``u_bridge_core``)
      - 2
-     - 17.1 um
-     - 8.7 um
+     - 16.5 um
+     - 8.8 um
 
 The reach is the distance from a register of the unit to the nearest group,
-which holds flops and gates alike. A connection of that length on M2 and M3
+which holds flops and gates alike, on the placed database of the release 1.3
+build. The tree stage then moves the clock gates, and the partition's bank
+gates go beside the macros, up to 59 um from the nearest group (design
+review, row 23). A connection of that length on M2 and M3
 (0.0323 kohm/um and 0.1733 fF/um in the platform's estimate), driven by a
 unit-size gate into one input, adds about 1.2 ps a micron at SS: 20 ps at
-16 um and 59 ps at the partition's farthest bank register (47 um). The
+16 um, 59 ps at the partition's farthest bank register (47 um) and 69 ps at
+the top's farthest gather register (53 um). The
 figures of each build are in its ``reports/spares.txt``.
 
 Every input of a spare gate, the flops' data inputs and the clock gate's

@@ -244,6 +244,24 @@ placement. Hold, overflow and DRC columns stay empty until routing.
      - 0
      - 0
      - 1,374 hold buffers
+   * - :doc:`release_13`
+     - rvu_lane
+     - GDS, one clean run of ``e2627ad``, spare cells, sign-off PASS (release 1.3)
+     - +23.0
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 609 hold buffers, 253 spare cells
+   * - :doc:`release_13`
+     - rvu_top
+     - GDS, one clean run of ``e2627ad``, spare cells, sign-off FAIL (``equiv`` undecided on two spare flops, a ``tool:`` row)
+     - +25.3
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 1,315 hold buffers, 345 spare cells
 
 .. toctree::
    :maxdepth: 1
@@ -260,3 +278,4 @@ placement. Hold, overflow and DRC columns stay empty until routing.
    hold_buffers
    rtl_freeze
    repeatability
+   release_13

@@ -228,3 +228,18 @@ they closed with 15 buffers against 559. That figure comes from one tree and
 should not be read as a gain of the change. The top's detailed route and
 routed repair were not run (about 30 minutes each), nor were the sign-off
 checks on a database without mirroring.
+
+The two builds of release 1.3
+-----------------------------
+
+The stage-by-stage comparison above started every stage from one input. The
+release then showed the same for whole builds: two clones of commit
+``e2627ad``, each with ``build/`` linked to an empty folder, were built side
+by side at 8 threads, one with ``make signoff SIGNOFF_FLAGS=--record`` and
+one with ``make lane top`` and ``make views``. ``scripts/compare_builds.py``
+found every stage database of both levels from placement to the final
+database equal as DEF, the netlists, parasitics and views equal as text
+without their dates, and the GDS of both levels equal with the record dates
+masked and by XOR (run record "Release 1.3: spare cells and partition
+budgets"). An earlier pair of builds of ``5107aa3``, stopped after the
+partition, gave identical partitions too.

@@ -135,7 +135,10 @@ def main():
                 judge(f"handoff {name} without *DATE", read_text(paths[0]) == read_text(paths[1]))
 
     if failures:
-        print(f"FAIL builds differ: {len(failures)} of {compared} items, such as {failures[0]}")
+        missing = len(failures) - sum(1 for label in failures if not label.endswith("missing") and "missing:" not in label
+                                      and "file lists" not in label)
+        print(f"FAIL builds differ: {len(failures) - missing} of {compared} items compared differ and {missing} are missing, "
+              f"such as {failures[0]}")
         return 1
     print(f"PASS builds identical: {compared} items")
     return 0

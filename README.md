@@ -12,42 +12,55 @@ times, with 51 SRAM macros.
 
 ![Routed top level](runs/images/rvu_top_final.png)
 
-Both levels are **signed off**. One uninterrupted `make signoff
-SIGNOFF_FLAGS=--record` on a clean clone of commit `dde2f1c` gives
-`SIGNOFF PASS` on the lane partition (28 checks) and on the top level (29
-checks), and both pass the release bars. Flat timing across the levels passes
-at SS and FF in both modes, and every own script passes. Release 1.2 builds
-both levels' clock trees and scan chains so that far fewer paths need hold
-buffers: 508 in the partition, against 1,234 in release 1.1, and 1,363 at the
-top, against 2,552. The target of one hold buffer for every four flops is not
-met, and the top's hold slack lies 0.4 ps under release 1.1's (see below).
+The lane partition is **signed off** and the top level passes every
+sign-off check but one. One uninterrupted `make signoff
+SIGNOFF_FLAGS=--record` on a clean clone of commit `e2627ad` gives `SIGNOFF
+PASS` on the partition (28 checks, and its release bars). On the top, 28
+checks pass and `equiv` leaves the next state of two spare flops undecided at
+the sign-off command's fixed solver limit, which stands in `signoff/pending`
+as a `tool:` row, so the top's verdict is open and its release bars fail.
+Release 1.3 puts spare cells on the base layers of both levels for a later
+metal-only change (253 in 11 groups in the partition, 345 in 15 groups at
+the top, about 2% of each level's standard-cell area). A second build of the
+same commit, made at the same time from another empty folder, gave the same
+DEF of every stage, the same GDS and the same views at both levels. The
+partition's pins take budgets derived bus by bus from the top as built. The
+partition meets all of them and the top all but the translated address, which
+now arrives up to 77 ps after its budget. The top's hold slack is back above
+release 1.1's floor (+10.0 ps). The target of one hold buffer for every four
+flops is not met: 609 in the partition and 1,315 at the top.
 
 ## Targets and results
 
-Figures come from the clean run of commit `dde2f1c` (run record
-runs/hold_buffers.rst, "The clean run of release 1.2"), and the sign-off
-figures are those of `runs/signoff.csv`.
+Figures come from the clean run of commit `e2627ad` (run record
+runs/release_13.rst), and the sign-off figures are those of
+`runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 1.0 GHz at SS, hold at FF | setup +25.5 ps, hold +11.0 ps (sign-off) | runs/hold_buffers.rst |
-| Core clock, top | 1.0 GHz at SS, hold at FF, both modes | setup +23.2 ps, hold +6.6 ps (sign-off, partitions by their views) | runs/hold_buffers.rst |
-| Clock slew, top | at most 60 ps at TT | 50.9 ps (sign-off) | runs/hold_buffers.rst |
-| Port skew | at most 50 ps | partition 16.2 ps, top 26.5 ps (sign-off, worst corner) | runs/hold_buffers.rst |
-| Flat timing | met at SS and FF in both modes | met: worst setup +25.5 ps and hold +6.6 ps (scripts/flat_timing.sh) | runs/hold_buffers.rst |
-| Hold buffers | at most one for every four flops (350 partition, 690 top) | 508 of 1,401 flops in the partition, 1,363 of 2,753 at the top (`make hold-causes`); **not met** | runs/hold_buffers.rst |
+| Core clock, partition | 1.0 GHz at SS, hold at FF | setup +23.0 ps, hold +10.6 ps (sign-off) | runs/release_13.rst |
+| Core clock, top | 1.0 GHz at SS, hold at FF, both modes | setup +25.3 ps, hold +10.0 ps (sign-off, partitions by their views) | runs/release_13.rst |
+| Top hold, release 1.1 floor | at least +7.0 ps at sign-off, +7.6 ps flat | +10.0 ps at sign-off, +7.7 ps flat | runs/release_13.rst |
+| Clock slew, top | at most 60 ps at TT | 44.0 ps (sign-off) | runs/release_13.rst |
+| Port skew | at most 50 ps | partition 18.9 ps, top 22.0 ps (sign-off, worst corner) | runs/release_13.rst |
+| Flat timing | met at SS and FF in both modes | met: worst setup +19.3 ps and hold +7.7 ps (scripts/flat_timing.sh) | runs/release_13.rst |
+| Partition budgets | the top within every bus's latest and earliest arrival | every earliest arrival and the top's side of every response met; the address reaches 837.4 ps against 760 ps, **not met** (scripts/flat_timing.sh) | runs/release_13.rst |
+| Spare cells | about 2% of each level's standard-cell area | partition 253 cells, 34.5 um2 (1.9%), top 345 cells, 47.0 um2 (2.0%) | runs/release_13.rst |
+| Rebuild | two builds give the same databases, GDS and views | same DEF of every stage, GDS (dates masked, XOR 0) and the 20 views; the manifests differ only in the SHA-256 of the dated GDS and SPEF and the dirty flag of `--record` (scripts/compare_builds.py) | runs/release_13.rst |
+| Hold buffers | at most one for every four flops (350 partition, 690 top) | 609 of 1,401 flops in the partition, 1,315 of 2,753 at the top (`make hold-causes`); **not met** | runs/release_13.rst |
 | Throughput | 1 packet per cycle | 1.0 (bench `workload`) | runs/signoff.csv |
 | Latency | at most 12 cycles | 10 (bench `workload`) | runs/signoff.csv |
-| SLVT share | at most 32% of cells | 17.2% (final netlists, scripts/slvt_share.py) | runs/hold_buffers.rst |
-| Flops behind clock gates | at least 90% | 98.0% (final netlists, scripts/clock_gate_share.py) | runs/hold_buffers.rst |
-| Idle power | at most 15% of full load | 4.7% at SS, 2.6% at TT (final netlists with parasitics, estimate) | runs/hold_buffers.rst |
-| 25% load power | at most 40% of full load | 29.1% at SS, 28.0% at TT (final netlists with parasitics, estimate) | runs/hold_buffers.rst |
-| SRAM enables and clock gates | none in idle, only the addressed resources | memory enables met; activity bench passes 12 of 12 runs | runs/hold_buffers.rst |
-| Static IR drop, sign-off | 0.5% partition, 1.9% top at the workload | partition 0.29%, top 0.95% on the worse rail, fed at the bumps (estimates) | runs/hold_buffers.rst |
-| Static IR drop, own map | 3% at 1.25 times full load | rvu_top VDD 1.06% (share 2.375%), rvu_top VSS 1.92% (share 2.375%), rvu_lane VDD 0.33% (share 0.625%), rvu_lane VSS 0.32% (share 0.625%) (scripts/ir_map.py, estimate) | runs/hold_buffers.rst |
-| Scan | chains shift at 100 MHz | 24 chains of at most 351 flops, every chain shifts (scripts/scan_shift.py); every scan enable pin driven from `scan_en` (scripts/scan_functional.py) | runs/hold_buffers.rst |
+| SLVT share | at most 32% of cells | 16.5% (final netlists, spare cells left out, scripts/slvt_share.py) | runs/release_13.rst |
+| Flops behind clock gates | at least 90% | 98.0% (final netlists, spare flops left out, scripts/clock_gate_share.py) | runs/release_13.rst |
+| Idle power | at most 15% of full load | 4.6% at SS, 2.5% at TT (final netlists with parasitics, estimate) | runs/release_13.rst |
+| 25% load power | at most 40% of full load | 29.0% at SS, 27.9% at TT (final netlists with parasitics, estimate) | runs/release_13.rst |
+| SRAM enables and clock gates | none in idle, only the addressed resources | memory enables met; activity bench passes 12 of 12 runs | runs/release_13.rst |
+| Static IR drop, sign-off | 0.5% partition, 1.9% top at the workload | partition 0.29%, top 0.92% on the worse rail, fed at the bumps (estimates) | runs/release_13.rst |
+| Static IR drop, own map | 3% at 1.25 times full load | rvu_top VDD 1.06% (share 2.375%), rvu_top VSS 1.92% (share 2.375%), rvu_lane VDD 0.33% (share 0.625%), rvu_lane VSS 0.31% (share 0.625%) (scripts/ir_map.py, estimate) | runs/release_13.rst |
+| Scan | chains shift at 100 MHz | 24 chains of at most 359 flops, spare flops included, every chain shifts (scripts/scan_shift.py); every scan enable pin driven from `scan_en` (scripts/scan_functional.py) | runs/release_13.rst |
 | Die area | partition 9,466 um2, top 55,726 um2 | 9,465 and 55,726 um2 | runs/signoff.csv |
 | DRC, LVS | clean | clean at both levels (sign-off) | runs/signoff.csv |
+| Equivalence, top | final netlist proved equal to synthesis | 2,773 of 2,775 registers proved; two spare flops undecided by the command's fixed solver limit (`signoff/pending`, `tool:` row) | runs/release_13.rst |
 
 The power ratios and the IR figures rest on the fakeram and fakeregfile
 views, which are typical-only and carry no real power, so they are estimates.
@@ -59,46 +72,55 @@ changes after the freeze listed in runs/rtl_freeze.rst), the reference model
 and the testbench, the activity bench, coverage (100% of lines and branches at
 both levels), mutants, the forwarding proof (tests/formal/README.rst), the
 constraints of both modes, and the whole sign-off of both levels with their
-release bars, from one clean run. The clock trees of both levels are
-specified (specification, Clock trees) and were reviewed
-(doc/design_review.rst, rows 18 to 20).
+release bars, from one clean run. The spare cells of both levels are
+specified (specification, Floorplan, Spare cells) and checked on the final
+databases (`make spare-cells`). A rebuild repeats: the two builds of the
+release commit agree in every stage database's DEF, the GDS and the hand-off
+views (runs/release_13.rst), after the mirroring pass was dropped
+(runs/repeatability.rst). Design review rows 19 and 20 are closed by the
+per-bus partition budgets (specification, Partition boundary), which the
+top's flat timing and the partition's sign-off meet in the clean run, and the
+top's hold slack is back above release 1.1's floor.
 
 Open:
 
-* Hold buffers: 508 in the partition and 1,363 at the top, against
-  the target of 350 and 690 (`signoff/pending`, row `hold_buffers`). The
-  scan links, the macro inputs, the register paths between the top's west
-  bay stages and the partitions' responses no longer take most of them.
-  What remains is the request and ingress pins, whose 0 ps early budget
-  counts from a register that shares no clock path with theirs, and the
-  partition's P1, P2 and P3 stages, whose gates the tree builder clocks in
-  rising order. Each further attempt is recorded in runs/hold_buffers.rst.
-* The top's hold slack at FF is +6.6 ps at sign-off and flat, against +7.0 ps
-  (sign-off) and +7.6 ps (flat) in release 1.1, so it falls 0.4 ps under the
-  floor that release 1.1 set (`signoff/pending`, row `hold_slack`). The
-  routed repair kept 10 ps of margin, but it times its rerouted layout with
-  the parasitics extracted before its repair, and the final extraction read
-  3.5 ps less. Since the release, main's routed repair runs a second round
-  from an extraction of the first. On a continuation of the clean run (the
-  top alone, from its first round) it put in 11 hold buffers and lifted the
-  top's hold to +9.7 ps with `SIGNOFF PASS`; no clean run of it was made
-  (runs/hold_buffers.rst, "A second round of the routed repair").
-* A rebuild does not repeat the databases. The installed OpenROAD's
-  `optimize_mirroring` at the end of the tree stage mirrored 5,884 or 5,885
-  instances in two runs from the same scan database, and every later stage
-  differs from there; the partition of the first build of release 1.2 and
-  that of its clean run, built by the same scripts, differ so by 16 hold
-  buffers (runs/hold_buffers.rst, "The tree stage is not repeatable").
-* Design review rows 19 and 20: the top's request paths take more than the
-  partition's 600 ps budget gives them (as in release 1.1), and under the
-  top's 20 ps lead the earliest requests reach a partition some 7 ps before
-  its 0 ps early budget in the trial of row 20. Both pass flat.
+* The top's `equiv` check: two spare flops, `spare_gather3_sdfh_1` and
+  `_2`, are left undecided by the sign-off command's fixed limit of 1,000
+  conflicts, which its patience setting does not raise (`signoff/pending`,
+  row `rvu_top:equiv:registers`, a `tool:` row). Their D is tied low and
+  their SE comes from `scan_en`, which `make spare-cells` and
+  `scripts/scan_functional.py` show on the same databases, so their next
+  state with `scan_en` at 0 is 0. Until the command decides them, the top is
+  not signed off and its release bars fail.
+* Design review row 19: the partition closes on its 760 ps address budget,
+  but the top as built lets the translated address arrive up to 837.4 ps
+  after the partition's mean clock arrival at SS, since the top's flow times
+  the requests against the partition's views, which no longer carry the
+  address pins' hold buffers (`signoff/pending`, row `partition_budgets`).
+  Flat timing meets every path (+19.3 ps of setup, +7.7 ps of hold) and
+  fails on this budget alone, so `make own` fails.
+* Hold buffers: 609 in the partition and 1,315 at the top, against the
+  target of 350 and 690 (`signoff/pending`, row `hold_buffers`). The
+  partition's P1 to P3 stages take 243 and its operand and condition pins
+  132, and the top's ingress pins 590 (runs/release_13.rst).
+* Design review rows 21 to 25, from the review of the new budgets and the
+  spare-cell plan: the partition's sign-off and flat timing count the
+  response budgets from frames some 28 ps apart at FF (row 21, covered by
+  flat timing's hold check of every path), the reach of the bank groups to
+  the bank gates after the tree (row 23), the skew of flops moved onto a
+  spare clock gate (row 24), and the leaf that each group's flops take, which
+  serves one stage only and gives the AHB slave no spare flop on a running
+  `hclk` leaf (row 25).
+* The global routing database differs in its byte order between two runs
+  (the pin access points of the repair's buffers), while its DEF and every
+  later DEF agree (runs/repeatability.rst). The SPEF and GDS files carry the
+  time of their run.
 * The routed repair's detailed route is a pass over the whole top, not an
   incremental route of the changed nets.
 * Mutant survivors of the sign-off command's draw remain, each caught by the
   activity bench (doc/verification.rst).
 
-Release 1.2 (doc/release.rst) is taken from this run, at commit `5ce437a`.
+Release 1.3 (doc/release.rst) is taken from this run.
 
 ## Using it
 
@@ -111,13 +133,14 @@ which is the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 |---|---|
 | `make place` | synthesis, floorplan, grid and placement of both levels |
 | `make lane`, `make top` | one level from synthesis to GDS, views and timing reports |
-| `make signoff` | every level from a clean checkout to GDS, the whole `signoff run` of each, then `make own` and `make views` (about two and a half hours on 8 threads; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv) |
+| `make signoff` | every level from a clean checkout to GDS, the whole `signoff run` of each, then `make own` and `make views` (about three hours on 8 threads; `SIGNOFF_FLAGS=--record` writes runs/signoff.csv) |
 | `make views` | the hand-off views of both levels with their manifest, in `build/handoff/` |
 | `make activity` | the clock gate and memory activity bench on the RTL |
 | `make hold-causes` | the hold buffers of both levels counted by the cause of their earliest path |
 | `make lane-spares`, `make top-spares` | the spare cells of one level after its placement, with `reports/spares.txt`; `make lane-image` draws them in `reports/spares.png` |
 | `make spare-cells` | the spare cells of both final databases: counts, dont_touch marks, ties, scan chains and clock arrival against their leaf |
 | `make block-figures` | placed instances, cell area, spare cells, hold buffers, clock-tree cells and insertion delay of both levels |
+| `python3 scripts/compare_builds.py A B --handoff` | two build folders compared: every stage database as DEF, netlists, parasitics and views as text, the GDS with dates masked and by XOR, and the hand-off views |
 | `make own` | the own scripts on the final netlists, parasitics and databases (doc/signoff_scripts.rst) |
 | `make ci` | the CI suite: bench, coverage and mutants at both levels, the activity bench, the flow through the partition's placement and spare cells, early sign-off and the floorplan rules |
 | `make formal` | the forwarding proof of the partition (about 20 minutes) |
