@@ -120,7 +120,7 @@ Open:
 * Mutant survivors of the sign-off command's draw remain, each caught by the
   activity bench (doc/verification.rst).
 
-Release 1.3 (doc/release.rst) is taken from this run.
+Release 1.3 (doc/release.rst) is commit `5eb7ff4`, taken from this run.
 
 ## Using it
 
