@@ -16,7 +16,7 @@ SIGNOFF_FLAGS ?=
 RTL ?= rtl/rvu_pkg.sv $(filter-out rtl/rvu_pkg.sv,$(wildcard rtl/*.sv))
 LANE := build/rvu_lane
 TOP := build/rvu_top
-SETTINGS := flow/settings/platform.tcl flow/settings/openroad.tcl
+SETTINGS := flow/settings/platform.tcl flow/settings/openroad.tcl flow/budgets.tcl
 CORNERS := SS TT FF
 MODES := func shift
 

@@ -36,6 +36,18 @@ set input_edge [expr {$view eq "FF" ? $fastest_input_edge : $slowest_input_edge}
 set_input_transition $input_edge [all_inputs -no_clocks]
 write_timing_model -library_name ${level}_$view -cell_name $level $build_dir/${level}_$view.lib
 
+# Write the mean clock arrival at the registers, from the clock pin
+# The partition's port budgets count from it, and the top's flow holds its
+# request paths to them from it (flow/budgets.tcl). Macros are left out, as
+# at_mean_arrival leaves them out. It is measured after the model is written,
+# since a timing update ahead of write_timing_model changed the model's
+# clock-to-output arcs by some 14 ps.
+set latency [mean_clock_arrival clk]
+set stream [open $build_dir/${level}_$view.latency w]
+puts $stream [format %.1f $latency]
+close $stream
+puts [format "mean clock arrival at the registers %.1f ps" $latency]
+
 # Give every data input the slowest edge as its transition limit
 # The limit holds the top's repair and sign-off to the edge of the views.
 set stream [open $build_dir/${level}_$view.lib]

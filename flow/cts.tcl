@@ -731,6 +731,7 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc flow/sdc/${level}_func.sdc
 estimate_parasitics -placement
+constrain_partition_budgets
 report_timing_summary $report_dir/cts_tree.txt
 
 # Keep the spare clock gates from repair now that the tree is built

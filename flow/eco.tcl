@@ -14,6 +14,7 @@ read_spef -corner SS $build_dir/$eco_from.spef
 read_spef -corner FF $build_dir/$eco_from.spef
 set ::clock_tree_built 1
 read_sdc flow/sdc/${level}_func.sdc
+constrain_partition_budgets
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 report_timing_summary $report_dir/${eco_to}_start.txt

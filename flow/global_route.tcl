@@ -9,6 +9,8 @@ set_routing_layers -clock $clock_layers -signal $signal_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set ::clock_tree_built 1
 read_sdc flow/sdc/${level}_func.sdc
+estimate_parasitics -placement
+constrain_partition_budgets
 
 # Route and stop on any overflow
 set congestion $report_dir/congestion.rpt

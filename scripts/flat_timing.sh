@@ -21,7 +21,7 @@ mkdir -p $out
 failures=()
 
 # Check the inputs of both levels
-for file in $lane $lane_spef flow/sdc/rvu_lane_func.sdc flow/sdc/rvu_lane_shift.sdc scripts/flat_timing.tcl; do
+for file in $lane $lane_spef flow/sdc/rvu_lane_func.sdc flow/sdc/rvu_lane_shift.sdc flow/budgets.tcl scripts/flat_timing.tcl; do
   if [ ! -f "$file" ]; then
     echo "FAIL flat timing: missing $file"
     exit 1

@@ -229,74 +229,10 @@ if {$level eq "rvu_top"} {
   }
 }
 
-# Read the partition's port budgets from its constraints
-# Each port takes the last set_input_delay or set_output_delay of each side
-# that names it, as in the SDC. A delay line of another form stops the run,
-# so that no budget is left out unseen.
+# Read the partition's port budgets from its constraints (flow/budgets.tcl)
+source [need flow/budgets.tcl]
 if {$level eq "rvu_top"} {
-  set budget_sdc [need flow/sdc/rvu_lane_$mode.sdc]
-  set stream [open $budget_sdc]
-  set budget_lines [split [read $stream] "\n"]
-  close $stream
-  set port_sets {}
-  set mean_references {}
-  set budget_entries {}
-  set number 0
-  foreach line $budget_lines {
-    incr number
-    set line [string trim $line]
-    if {[regexp {^create_clock -name clk -period ([0-9.]+) } $line -> value]} {
-      set lane_period $value
-    } elseif {[regexp {^set_clock_uncertainty -(setup|hold) ([0-9.]+) \[get_clocks clk\]$} $line -> side value]} {
-      set lane_uncertainty($side) $value
-    } elseif {[regexp {^set (\w+) \[at_mean_arrival clk\]$} $line -> name]} {
-      lappend mean_references $name
-    } elseif {[regexp {^set (\w+) \[get_ports \{?([^\]\}-][^\]\}]*)\}?\]$} $line -> name patterns]} {
-      dict set port_sets $name $patterns
-    } elseif {[regexp {^set_(input|output)_delay} $line]} {
-      if {![regexp {^set_(input|output)_delay \{\*\}\$(\w+) -(max|min) (-?[0-9.]+) (.+)$} $line -> direction reference side value target]} {
-        error "$budget_sdc:$number: cannot read '$line'"
-      }
-      if {$reference ni $mean_references} {
-        error "$budget_sdc:$number: the delay does not count from at_mean_arrival clk"
-      }
-      if {[regexp {^\$(\w+)$} $target -> name] && [dict exists $port_sets $name]} {
-        set patterns [dict get $port_sets $name]
-      } elseif {[regexp {^\[get_ports \{?([^\]\}-][^\]\}]*)\}?\]$} $target -> patterns]} {
-      } elseif {$target eq "\[all_${direction}s\]"} {
-        set patterns *
-      } else {
-        error "$budget_sdc:$number: cannot read the ports of '$line'"
-      }
-      lappend budget_entries [list $direction $side $value $patterns]
-    }
-  }
-  foreach name {lane_period lane_uncertainty(setup) lane_uncertainty(hold)} {
-    if {![info exists $name]} {
-      error "$budget_sdc gives no $name for clk"
-    }
-  }
-}
-
-# Return the budget of one side of a partition port, or stop where none is set
-proc port_budget {port direction side} {
-  global budget_entries budget_sdc
-  set found ""
-  foreach entry $budget_entries {
-    lassign $entry entry_direction entry_side value patterns
-    if {$entry_direction ne $direction || $entry_side ne $side} {
-      continue
-    }
-    foreach pattern $patterns {
-      if {[string match $pattern $port]} {
-        set found $value
-      }
-    }
-  }
-  if {$found eq ""} {
-    error "$budget_sdc gives $port no -$side ${direction} delay"
-  }
-  return $found
+  read_partition_budgets [need flow/sdc/rvu_lane_$mode.sdc]
 }
 
 # Return the leaf pins of a partition pin's net inside the partition

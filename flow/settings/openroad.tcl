@@ -8,6 +8,7 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 set_thread_count 8
 source $platform_dir/liberty_suppressions.tcl
+source flow/budgets.tcl
 suppress_message PPL 70
 
 # Read the Liberty of one corner, standard cells first so that ps and fF are the units

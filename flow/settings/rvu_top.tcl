@@ -137,6 +137,10 @@ set hub_buffer BUFx16f_ASAP7_75t_L
 # the 300 ps of setup that their address and data paths keep.
 set macros_on_gates 0
 set macro_advance 40
+# The request paths are held to the partition's budgets 10 ps inside them, for
+# the view's mean clock arrival against the flat one and for the wires that
+# change after the last repair (flow/budgets.tcl).
+set budget_margin 10
 set setup_margin 40
 set hold_margin 10
 set route_hold_margin 15
