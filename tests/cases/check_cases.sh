@@ -56,6 +56,12 @@ expect scan_spare_left_out FAIL "the chains hold 39 flops of 40" \
   python3 scripts/scan_shift.py --level rvu_lane --lane $cases/rvu_lane_spares.v \
   --lane-chains $cases/rvu_lane_spares_chains_short.txt --out "$out/scan"
 
+# Partition budgets as the top's flow and flat timing read them
+expect budgets_read PASS "22 port delays, 760 ps latest for req_addr" \
+  env BUDGET_SDC=flow/sdc/rvu_lane_func.sdc openroad -no_init -exit $cases/read_budgets.tcl
+expect budgets_fixed_reference FAIL "rvu_lane_budget_fixed.sdc:9: the delay does not count from at_mean_arrival clk" \
+  env BUDGET_SDC=$cases/rvu_lane_budget_fixed.sdc openroad -no_init -exit $cases/read_budgets.tcl
+
 if [ $status -ne 0 ]; then
   echo "FAIL own checks on the cases"
   exit 1
