@@ -271,17 +271,19 @@ port-skew limit. Rows 19 and 20 failed there, and row 19 fails in release
        27.0 ps, but a partition that used its own share would fail at the top
        by about 100 ps.
      - medium
-     - partly. Each request bus takes the latest arrival of the top as
-       built in release 1.2 with at least 30 ps of margin: 760 ps for
-       ``req_addr`` and 650 ps for ``req_valid`` (specification, Partition
-       boundary), in the partition's constraints and sign-off ports, and the
-       partition closes on them (setup +23.0 ps at SS in the clean run of
-       ``e2627ad``). In the same run the top's address reaches
-       ``u_lane3/req_addr[7]`` 837.4 ps after the mean, since the top's flow
-       times the requests against the views, which lost the address pins'
-       hold buffers and so require less of it. The top's flow does not yet
-       constrain its request paths to the budget (``signoff/pending``, row
-       ``partition_budgets``).
+     - fixed in release 1.3. Each request bus takes the latest arrival of
+       the top as built in release 1.2 with at least 30 ps of margin: 760 ps
+       for ``req_addr`` and 650 ps for ``req_valid`` (specification,
+       Partition boundary), in the partition's constraints and sign-off
+       ports, and the partition closes on them (setup +23.0 ps at SS). The
+       top's flow holds every request pin of every partition to the same
+       budgets from the tree stage on (``flow/budgets.tcl``), as output
+       delays counted from the partition's mean clock arrival, with 10 ps of
+       margin at SS. In the clean run of ``6a8e9fc`` the address reaches
+       ``u_lane2/req_addr[6]`` 722.9 ps after the mean, and every request
+       bus is within its budget; in the first clean run, of ``e2627ad``,
+       whose flow timed the requests against the views alone, it reached
+       837.4 ps.
      - flat timing script (the top's latest arrival at every request bus
        against its budget, SS, both modes); the partition's sign-off
    * - 20
@@ -297,9 +299,11 @@ port-skew limit. Rows 19 and 20 failed there, and row 19 fails in release
        the top as built with at least 10 ps of margin: -10 ps for
        ``req_operand``, -5 ps for ``req_cond``, and 35 to 50 ps for the
        address, opcode and valid bits, whose paths are long. The partition's
-       hold repair closes on them, and in the clean run of ``e2627ad`` the
-       top's earliest operand arrives 4.9 ps after the mean
-       (``u_lane1/req_operand[7]``), and every bus within its budget.
+       hold repair closes on them, and the top's flow holds its requests to
+       them at FF (``flow/budgets.tcl``). In the clean run of ``6a8e9fc``
+       the top's earliest operand arrives 7.8 ps after the mean
+       (``u_lane1/req_operand[7]``, 4.9 ps in the first run, of
+       ``e2627ad``), and every bus within its budget.
      - flat timing script (the top's earliest arrival at every request bus
        against its budget, FF, both modes); the partition's sign-off
 
@@ -428,3 +432,21 @@ rows below failed.
        each group's clock.
      - not covered; ``reports/spares.txt`` lists the clocks but no check
        reads them
+   * - 26
+     - The output delays of ``flow/budgets.tcl`` count the partition's mean
+       clock arrival from the latency that its own timing view measures
+       with an ideal clock edge at its pin (246.1 ps at SS). Flat, with the
+       top's buffer driving the pin, the same registers read 251.2 ps from
+       the pin of ``u_lane3`` in the build of ``e2627ad``, so the flow's
+       required time lies 5.1 ps inside the budget, on top of the 10 ps
+       margin. The constraints bind only in the flow's repairs: the top's
+       sign-off reads the views, whose checks let a request take more than
+       its budget, so a later top change that skips the flow (a metal-only
+       change) is judged against the budgets by the flat timing script
+       alone.
+     - low
+     - open by design. The flat timing script of ``make own`` judges every
+       request bus against its budget on each build; in the clean run of
+       ``6a8e9fc`` the address keeps 37.1 ps of its 760 ps.
+     - flat timing script (latest and earliest arrival at every request bus,
+       SS and FF, both modes)

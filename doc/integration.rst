@@ -26,7 +26,7 @@ the south-west corner (y on the west and east edges, x on the south edge).
 
 .. Generated pin table begins: scripts/integration_tables.py, do not edit by hand.
 
-``rvu_top`` is 325.03 x 171.45 um (``build/rvu_top/final.odb``, 2026-12-26 19:19).
+``rvu_top`` is 325.03 x 171.45 um (``build/rvu_top/final.odb``, 2026-12-26 22:35).
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +187,7 @@ the south-west corner (y on the west and east edges, x on the south edge).
      - 85.452
      - 85.452
 
-``rvu_lane`` is 136.40 x 69.39 um (``build/rvu_lane/final.odb``, 2026-12-26 17:24).
+``rvu_lane`` is 136.40 x 69.39 um (``build/rvu_lane/final.odb``, 2026-12-26 21:11).
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +366,7 @@ it at the corners of sign-off:
 
 .. Generated clock table begins: scripts/integration_tables.py, do not edit by hand.
 
-From ``build/rvu_top/reports/final_timing_func.txt`` (2026-12-26 19:20):
+From ``build/rvu_top/reports/final_timing_func.txt`` (2026-12-26 22:36):
 
 .. list-table::
    :header-rows: 1
@@ -381,27 +381,27 @@ From ``build/rvu_top/reports/final_timing_func.txt`` (2026-12-26 19:20):
    * - ``clk``
      - SS
      - 2,445
-     - 469.8
-     - 491.7
-     - 521.4
+     - 469.9
+     - 491.2
+     - 519.7
    * - ``clk``
      - FF
      - 2,445
-     - 280.1
-     - 294.3
-     - 311.7
+     - 280.6
+     - 293.7
+     - 309.7
    * - ``hclk``
      - SS
      - 353
-     - 498.2
-     - 504.7
-     - 515.2
+     - 497.1
+     - 503.4
+     - 514.3
    * - ``hclk``
      - FF
      - 353
-     - 286.8
-     - 291.8
-     - 296.3
+     - 286.0
+     - 290.6
+     - 295.2
 
 .. Generated clock table ends.
 
@@ -479,11 +479,11 @@ Flat timing (``scripts/flat_timing.sh``) sets what the top as built uses at
 the partition pins against these budgets, counted from each partition's own
 mean clock arrival. :doc:`signoff_scripts` (Partition budgets) defines every
 figure. The run on the final netlists and parasitics of the release 1.3 build
-(commit ``e2627ad``) gives in functional mode:
+(commit ``6a8e9fc``) gives in functional mode:
 
 .. Generated budget table begins: scripts/integration_tables.py, do not edit by hand.
 
-From ``build/scripts/flat/rvu_top_func_SS.summary`` (2026-12-26 19:52) and ``build/scripts/flat/rvu_top_func_FF.summary`` (2026-12-26 19:53), written by ``scripts/flat_timing.sh``, in ps from each partition's mean clock arrival (the first two rows from the clock pin). Figures of the top that miss their budget are in bold. The partition's own side, marked shown, is judged by its sign-off in the frame of its constraints.
+From ``build/scripts/flat/rvu_top_func_SS.summary`` (2026-12-26 23:13) and ``build/scripts/flat/rvu_top_func_FF.summary`` (2026-12-26 23:15), written by ``scripts/flat_timing.sh``, in ps from each partition's mean clock arrival (the first two rows from the clock pin). Figures of the top that miss their budget are in bold. The partition's own side, marked shown, is judged by its sign-off in the frame of its constraints.
 
 .. list-table::
    :header-rows: 1
@@ -502,146 +502,146 @@ From ``build/scripts/flat/rvu_top_func_SS.summary`` (2026-12-26 19:52) and ``bui
      - mean clock arrival at the registers
      - SS
      -
-     - 496.9
-     - 497.1
-     - 471.5
-     - 463.5
+     - 492.5
+     - 492.5
+     - 468.1
+     - 476.1
      -
    * -
      - mean clock arrival at the registers
      - FF
      -
-     - 301.9
-     - 302.0
-     - 301.0
-     - 298.4
+     - 297.8
+     - 297.7
+     - 302.8
+     - 305.3
      -
    * - ``req_addr``
      - latest arrival
      - SS
      - at most 760
-     - 752.4
-     - **783.3**
-     - **826.5**
-     - **837.4**
-     - ``u_lane3/req_addr[7]``
+     - 675.6
+     - 687.9
+     - 722.9
+     - 721.6
+     - ``u_lane2/req_addr[6]``
    * - ``req_addr``
      - earliest arrival
      - FF
      - at least 50
-     - 71.6
-     - 65.9
-     - 141.1
-     - 138.7
+     - 72.3
+     - 71.1
+     - 129.0
+     - 132.7
      - ``u_lane1/req_addr[1]``
    * - ``req_op``
      - latest arrival
      - SS
      - at most 600
-     - 239.0
-     - 243.7
-     - 373.7
-     - 390.0
-     - ``u_lane3/req_op[3]``
+     - 299.2
+     - 251.2
+     - 380.1
+     - 390.5
+     - ``u_lane3/req_op[0]``
    * - ``req_op``
      - earliest arrival
      - FF
      - at least 35
-     - 43.1
-     - 65.0
-     - 121.1
-     - 132.6
-     - ``u_lane0/req_op[3]``
+     - 67.3
+     - 67.5
+     - 115.4
+     - 126.1
+     - ``u_lane0/req_op[0]``
    * - ``req_operand``
      - latest arrival
      - SS
      - at most 600
-     - 228.8
-     - 266.6
-     - 436.4
-     - 444.2
-     - ``u_lane3/req_operand[44]``
+     - 234.3
+     - 263.7
+     - 429.4
+     - 423.7
+     - ``u_lane2/req_operand[52]``
    * - ``req_operand``
      - earliest arrival
      - FF
      - at least -10
-     - 5.8
-     - 4.9
-     - 88.3
-     - 109.4
+     - 10.4
+     - 7.8
+     - 90.9
+     - 91.7
      - ``u_lane1/req_operand[7]``
    * - ``req_pkt_operand``
      - latest arrival
      - SS
      - at most 600
-     - 243.1
-     - 252.5
-     - 412.0
-     - 418.6
-     - ``u_lane3/req_pkt_operand[0]``
+     - 248.2
+     - 254.5
+     - 416.8
+     - 407.3
+     - ``u_lane2/req_pkt_operand[0]``
    * - ``req_pkt_operand``
      - earliest arrival
      - FF
      - at least 0
-     - 16.7
-     - 15.3
-     - 70.0
-     - 73.5
+     - 19.1
+     - 17.8
+     - 67.1
+     - 65.4
      - ``u_lane1/req_pkt_operand[50]``
    * - ``req_cond``
      - latest arrival
      - SS
      - at most 600
-     - 222.7
-     - 256.6
-     - 403.0
-     - 453.9
+     - 226.7
+     - 249.7
+     - 398.2
+     - 435.0
      - ``u_lane3/req_cond[1]``
    * - ``req_cond``
      - earliest arrival
      - FF
      - at least -5
-     - 28.1
-     - 8.2
-     - 97.7
-     - 136.3
+     - 31.4
+     - 10.8
+     - 117.5
+     - 130.4
      - ``u_lane1/req_cond[3]``
    * - ``req_valid``
      - latest arrival
      - SS
      - at most 650
-     - 453.0
-     - 504.5
-     - 611.6
-     - 608.9
-     - ``u_lane2/req_valid``
+     - 526.4
+     - 496.2
+     - 537.4
+     - 592.5
+     - ``u_lane3/req_valid``
    * - ``req_valid``
      - earliest arrival
      - FF
      - at least 40
-     - 52.1
-     - 80.6
-     - 128.4
-     - 127.2
+     - 68.6
+     - 78.6
+     - 110.5
+     - 133.1
      - ``u_lane0/req_valid``
    * - ``clk_en``, ``rst_n``
      - latest arrival
      - SS
      - at most 200
-     - 149.0
-     - 122.3
-     - 130.0
-     - 152.0
-     - ``u_lane3/clk_en``
+     - 123.9
+     - 121.0
+     - 134.6
+     - 127.8
+     - ``u_lane2/clk_en``
    * - ``clk_en``, ``rst_n``
      - earliest arrival
      - FF
      - at least -5
-     - 10.0
-     - 7.9
-     - 10.6
-     - 18.6
-     - ``u_lane1/clk_en``
+     - 11.4
+     - 11.4
+     - 10.8
+     - 5.3
+     - ``u_lane3/clk_en``
    * - ``scan_in``
      - latest arrival
      - SS
@@ -655,98 +655,98 @@ From ``build/scripts/flat/rvu_top_func_SS.summary`` (2026-12-26 19:52) and ``bui
      - earliest arrival
      - FF
      - at least 10
-     - 31.3
-     - 14.2
-     - 99.2
-     - 65.6
+     - 29.2
+     - 16.8
+     - 104.4
+     - 62.3
      - ``u_lane1/scan_in[3]``
    * - ``rsp_value``
      - top's need
      - SS
      - at most 600
-     - 199.7
-     - 229.0
-     - 210.8
-     - 176.5
+     - 192.2
+     - 223.5
+     - 207.2
+     - 188.8
      - ``u_lane1/rsp_value[61]``
    * - ``rsp_value``
      - partition's latest arrival, shown
      - SS
      - at most 370
-     - 279.6
-     - 281.4
-     - 275.7
-     - 276.9
-     - ``u_lane1/rsp_value[24]``
+     - 281.6
+     - 279.1
+     - 275.6
+     - 277.4
+     - ``u_lane0/rsp_value[24]``
    * - ``rsp_value``
      - top's hold required time
      - FF
      - at most 40
-     - 24.8
-     - 21.1
-     - 33.6
-     - 28.8
+     - 28.3
+     - 25.2
+     - 31.4
+     - 21.4
      - ``u_lane2/rsp_value[55]``
    * - ``rsp_value``
      - partition's earliest arrival, shown
      - FF
      - at least 40
-     - 27.9
-     - 27.9
-     - 28.0
+     - 28.3
      - 28.1
-     - ``u_lane0/rsp_value[56]``
+     - 27.7
+     - 27.7
+     - ``u_lane2/rsp_value[56]``
    * - ``rsp_status``
      - top's need
      - SS
      - at most 600
-     - 170.0
-     - 177.9
-     - 152.3
-     - 150.4
+     - 167.7
+     - 172.8
+     - 148.7
+     - 162.8
      - ``u_lane1/rsp_status[1]``
    * - ``rsp_status``
      - top's hold required time
      - FF
      - at most 35
-     - 25.1
-     - 20.5
-     - -9.4
-     - 28.5
-     - ``u_lane3/rsp_status[0]``
+     - 28.1
+     - 24.3
+     - -11.5
+     - 21.3
+     - ``u_lane0/rsp_status[0]``
    * - ``rsp_valid``
      - top's need
      - SS
      - at most 600
-     - 260.7
-     - 252.9
-     - 231.6
-     - 235.0
+     - 257.6
+     - 249.0
+     - 228.0
+     - 247.6
      - ``u_lane0/rsp_valid``
    * - ``rsp_valid``
      - top's hold required time
      - FF
      - at most 25
-     - 3.7
-     - 5.0
-     - 8.6
-     - 12.4
-     - ``u_lane3/rsp_valid``
+     - 6.8
+     - 8.2
+     - 10.4
+     - 4.2
+     - ``u_lane2/rsp_valid``
 
 .. Generated budget table ends.
 
-Every earliest arrival of the top meets its budget, and so does the top's
-side of every response budget. The translated address does not: it reaches
-``u_lane1`` to ``u_lane3`` up to 837.4 ps after their mean arrival at SS,
-against 760 ps (``signoff/pending``, row ``partition_budgets``). The top's
-flow and sign-off time the requests against the partitions' views, and once
-the address pins lost the hold buffers behind them the views required less
-of the top, whose repair left those paths that long. Setup through the views
-and flat is still met (+26.4 ps at sign-off, +31.1 ps flat into
-``u_lane3/p1_addr[7]_reg``). A partition that used its whole 760 ps budget
-would miss at the top by up to some 80 ps until the top's flow constrains
-its request paths to the budget. Shift mode gives the same earliest
-arrivals, and the scan inputs arrive within their 5,400 ps.
+Every arrival of the top meets its budget, and so does the top's side of
+every response budget. The top's flow holds every request pin of every
+partition to its budget from the tree stage on (``flow/budgets.tcl``,
+specification, Partition boundary), and the translated address, the longest
+request, reaches ``u_lane2/req_addr[6]`` 722.9 ps after the partition's mean
+arrival at SS, 37.1 ps inside its 760 ps. Flat setup into the partitions is
++146.2 ps (``t3_entry[82]_reg`` to ``u_lane2/p1_addr[6]_reg``), since the
+partition uses little of its share behind the pins. The top's sign-off times
+the partitions by their views and does not judge the budgets, which only the
+flat timing script does (design review, row 26). Shift mode gives the same
+earliest arrivals, and the scan inputs arrive within their 5,400 ps
+(5,323.9 ps at most).
 
 Resets
 ------
@@ -808,7 +808,7 @@ are fed on their M4 rails through M5 straps at a closer pitch.
 
 .. Generated grid table begins: scripts/integration_tables.py, do not edit by hand.
 
-``rvu_top`` (``build/rvu_top/final.odb``, 2026-12-26 19:19):
+``rvu_top`` (``build/rvu_top/final.odb``, 2026-12-26 22:35):
 
 .. list-table::
    :header-rows: 1
@@ -863,7 +863,7 @@ are fed on their M4 rails through M5 straps at a closer pitch.
      - 45
      - 45
 
-``rvu_lane`` (``build/rvu_lane/final.odb``, 2026-12-26 17:24):
+``rvu_lane`` (``build/rvu_lane/final.odb``, 2026-12-26 21:11):
 
 .. list-table::
    :header-rows: 1
@@ -913,7 +913,7 @@ under its pad, and ``make top-sources`` fails when the sources of
 
 .. Generated bump table begins: scripts/integration_tables.py, do not edit by hand.
 
-From ``build/rvu_top/reports/bumps.txt`` (2026-12-26 17:26) and ``signoff/rvu_top.toml``:
+From ``build/rvu_top/reports/bumps.txt`` (2026-12-26 21:13) and ``signoff/rvu_top.toml``:
 
 .. list-table::
    :header-rows: 1
@@ -1116,7 +1116,7 @@ chain through a partition holds 358 or 359 flops and a chain of the top 348 to 3
 
 .. Generated scan table begins: scripts/integration_tables.py, do not edit by hand.
 
-From ``build/rvu_top/reports/scan_chains.txt`` (2026-12-26 17:33):
+From ``build/rvu_top/reports/scan_chains.txt`` (2026-12-26 21:15):
 
 .. list-table::
    :header-rows: 1
@@ -1157,7 +1157,7 @@ From ``build/rvu_top/reports/scan_chains.txt`` (2026-12-26 17:33):
 
 ``scripts/scan_shift.py`` shifted every chain of both final netlists from a
 random state, with random functional inputs, and found each at its listed
-length and inversion (``make own`` of the clean run of ``e2627ad``). The chains
+length and inversion (``make own`` of the clean run of ``6a8e9fc``). The chains
 are stitched by ``flow/scan.tcl``, gate by gate at the top.
 
 Spare cells
@@ -1271,20 +1271,19 @@ Known limits
 ------------
 
 The partition is signed off. One clean run of ``make signoff`` at commit
-``e2627ad`` (run record "Release 1.3: spare cells and partition budgets")
+``6a8e9fc`` (run record "Release 1.3: spare cells and partition budgets")
 passes the whole sign-off of the partition and its release bars. The top
 passes every check but ``equiv``, which leaves the next state of two spare
 flops undecided at the command's fixed solver limit, so it stands in
 ``signoff/pending`` as a ``tool:`` row and the top's verdict is open. Port
-skew is 22.0 ps at the top, and every partition pin is within its 100 ps
+skew is 17.0 ps at the top, and every partition pin is within its 100 ps
 edge.
 
 The top's clock reaches its registers 20 ps (SS) before it reaches the
 partitions' registers (specification, Clock trees). If you time the block
 flat, count the partitions' port budgets from their own mean arrival, as
-their constraints do. The translated address then arrives up to 77 ps after
-its budget at SS (Timing at the ports), and every other bus within its
-budget.
+their constraints do. Every bus then arrives within its budget, the
+translated address with 37.1 ps to spare at SS (Timing at the ports).
 
 A posted write to a lane array that meets a fabric reset once it has entered
 the pipeline is performed, as the interface document's Fabric reset rules
@@ -1295,8 +1294,8 @@ posted write may have met it.
 
 Flat timing of the whole design (``scripts/flat_timing.sh`` in the ``make
 own`` run of the same build) meets setup and hold at SS and FF in both
-modes, with +19.3 ps of setup and +7.7 ps of hold at the worst, and fails
-only on the address budget above. It counts the port budgets from the mean
+modes, with +23.0 ps of setup and +9.5 ps of hold at the worst, and the top
+within every partition budget. It counts the port budgets from the mean
 arrival at the top's own registers, as the constraints do.
 
 The segment table (``fakeram_256x128``) and the clamp-count and bank macros

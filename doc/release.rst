@@ -3,13 +3,12 @@ Release 1.3
 
 Release 1.3 of Zogno-RVU is the commit of the main branch that adds this
 section. Its databases come from one uninterrupted ``make signoff
-SIGNOFF_FLAGS=--record`` on a clean clone of commit ``e2627ad``, which
+SIGNOFF_FLAGS=--record`` on a clean clone of commit ``6a8e9fc``, which
 rebuilt both levels, signed each off, and ran ``make own`` and ``make views``
-in 174 min, with exit status 2 because the top's sign-off and the flat
-timing script failed. The commits after it change only documents, run records,
-pictures, ``runs/signoff.csv``, ``signoff/pending``, the integration notes'
-generated tables and the build comparison script. The release bars of the
-sign-off command were applied to each level with ``signoff run
+in 147 min, with exit status 0. The commits after it change only documents,
+run records, pictures, ``runs/signoff.csv``, ``signoff/pending``, the
+integration notes' generated tables and the own-check cases. The release
+bars of the sign-off command were applied to each level with ``signoff run
 signoff/LEVEL.toml --release``. The run record "Release 1.3: spare cells and
 partition budgets" gives the details.
 
@@ -17,8 +16,9 @@ Release 1.3 prepares the block for a functional change made in metal alone.
 Both levels carry spare cells on their base layers (specification, Spare
 cells), and a rebuild of the release commit gives the released databases
 again, so that such a change can be applied to them. The partition's pins
-take budgets derived from the top as built (specification, Partition
-boundary). The RTL did not change.
+take budgets derived from the top as built, and the top's flow holds its
+request paths to them (specification, Partition boundary). The RTL did not
+change.
 
 Verdicts
 --------
@@ -35,8 +35,8 @@ Verdicts
      - nothing
    * - ``rvu_top``
      - ``SIGNOFF FAIL``, 29 passed, ``equiv`` failed
-     - ``rvu_top:equiv:registers``, a ``tool:`` row (``SIGNOFF OPEN`` in a
-       plain run)
+     - ``rvu_top:equiv:registers``, a ``tool:`` row (``SIGNOFF OPEN`` in the
+       clean run)
 
 The partition is signed off. The top passes 28 of its checks, and ``equiv``
 leaves the next state of two spare flops undecided at the sign-off command's
@@ -46,10 +46,10 @@ so with ``scan_en`` at 0, the mode that the check compares, their next state
 is 0. The item stands in ``signoff/pending`` as a ``tool:`` row, so the top's
 sign-off is open and its release bars fail, and the top is not signed off
 until the command decides those two registers. Every own script of ``make
-own`` passes on the same databases but the flat timing script, which meets
-every path and fails on the translated address's budget (below). The
-project's own rows ``hold_buffers`` and ``partition_budgets`` stand in
-``signoff/pending``; ``hold_slack`` is cleared.
+own`` passes on the same databases, the flat timing script with the top
+within every partition budget. The project's own row ``hold_buffers`` stands
+in ``signoff/pending``; ``hold_slack`` and ``partition_budgets`` are
+cleared.
 
 Against release 1.2
 -------------------
@@ -67,17 +67,17 @@ Against release 1.2
      - +25.5, +11.0
      - +23.0, +10.6
      - +23.2, +6.6
-     - +25.3, +10.0
+     - +36.7, +11.4
    * - Flat setup at SS, hold at FF (ps)
      -
      -
      - +25.5, +6.6
-     - +19.3, +7.7
+     - +23.0, +9.5
    * - Hold buffers
      - 508
      - 609
      - 1,363
-     - 1,315
+     - 1,322
    * - Spare cells, their area (um2)
      - 0
      - 253, 34.5
@@ -87,7 +87,12 @@ Against release 1.2
      - 1,731.1
      - 1,776.5
      - 2,334.2
-     - 2,373.1
+     - 2,375.8
+   * - Latest address arrival at SS, ps from the partition's mean (budget 760)
+     -
+     -
+     - 723.5
+     - 722.9
 
 The run record gives the power, area, clock-tree and insertion figures of
 both releases.
@@ -105,17 +110,17 @@ A rebuild repeats
 
 The placement, scan and tree stages no longer run ``optimize_mirroring``,
 which the installed OpenROAD does not repeat (run record "Repeatability of
-the flow"). Two builds of commit ``e2627ad`` from empty build folders, side
+the flow"). Two builds of commit ``6a8e9fc`` from empty build folders, side
 by side at 8 threads, gave the same DEF of every stage database of both
 levels, the same netlists, parasitics and partition views, the same GDS of
 both levels with the dates of its records masked and by an XOR of every
 layer, and the same hand-off views, whose manifests differ only in the
 SHA-256 of the date-carrying GDS and SPEF files and in the clean run's dirty
-flag, set by its ``--record`` (``scripts/compare_builds.py``). The
-``.odb`` files from global routing on differ as files, in the order of their
-pin access points, while their DEF agree. A rebuild of the release commit
-therefore gives the released layout again, on which a metal-only change can
-be made.
+flag, set by its ``--record`` (``scripts/compare_builds.py``). The two builds
+of ``e2627ad`` compared the same way. The ``.odb`` files from global routing
+on differ as files, in the order of their pin access points, while their DEF
+agree. A rebuild of the release commit therefore gives the released layout
+again, on which a metal-only change can be made.
 
 Figures against the targets
 ---------------------------
@@ -140,12 +145,11 @@ Known limits
 
 * The top's ``equiv`` check leaves two spare flops undecided (above), so the
   top is not signed off.
-* The translated address reaches the partitions up to 837.4 ps after their
-  mean clock arrival at SS, against the 760 ps that the partition's
-  constraints give the top (design review, row 19). Every path meets setup,
-  by +26.4 ps at sign-off and +31.1 ps flat, but a partition that used its
-  whole share would fail at the top by up to 77 ps.
-* The top holds 1,315 hold buffers for 2,753 flops and each partition 609
+* The top's flow holds its request paths to the partition's budgets
+  (``flow/budgets.tcl``), but its sign-off times the partitions by their
+  views, so only the flat timing script of ``make own`` judges the budgets.
+  The address keeps 37.1 ps of its 760 ps.
+* The top holds 1,322 hold buffers for 2,753 flops and each partition 609
   for 1,401, against one for every four flops.
 * The SRAM views (fakeram and fakeregfile) are typical-only, so every path
   through a macro is timed with a 10% derate either way, and the macros' power
@@ -156,6 +160,9 @@ Known limits
   to 25).
 * The routed repair's detailed route runs over the whole top.
 
+A first clean run of release 1.3, of commit ``e2627ad``, gave the same
+partition and a top whose address reached 837.4 ps against its 760 ps
+budget, since its flow timed the requests against the views alone.
 Release 1.2 was taken from the clean run of commit ``dde2f1c`` with 1,363
 hold buffers at the top and 508 in each partition, and its top's hold slack
 at FF lay 0.4 ps under release 1.1's. Release 1.1 was taken from the clean run of commit ``e52dc78`` with 2,552

@@ -393,7 +393,11 @@ delay that names it, as in the SDC. A ``set_input_delay`` or
 ``set_output_delay`` line in any form other than ``{*}$REF -max|-min VALUE
 PORTS``, with ``REF`` set from ``at_mean_arrival clk`` and ``PORTS`` a port
 variable, ``[get_ports ...]``, ``[all_inputs]`` or ``[all_outputs]``, stops the
-session, and so does a pin without a budget on either side.
+session, and so does a pin without a budget on either side. The reader is
+``read_partition_budgets`` of ``flow/budgets.tcl``, which the top's flow uses
+too, so that its repairs and this script take the same numbers; the case
+``budgets_fixed_reference`` of ``make ci-cases`` shows it stopping on a delay
+that does not count from the mean clock arrival.
 
 Every figure is in ps from the partition instance's own reference, the mean
 clock arrival at its registers in that corner, timed flat with the clocks

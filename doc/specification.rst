@@ -771,6 +771,30 @@ fails on a miss, and prints the partition's side for comparison, which reads
 some 28 ps earlier there at FF (design review, row 21). The figures of the
 build that a release comes from are given in :doc:`integration`.
 
+The top's flow holds its request paths to these budgets. The top times each
+partition through its view, whose setup and hold checks come from the
+partition's own paths behind each pin, so a request can take more than its
+budget while the view's check still passes: in the first clean run of
+release 1.3 (commit ``e2627ad``) the address reached ``u_lane3`` 837.4 ps
+after the partition's mean clock arrival, with +26.4 ps of setup slack
+through the view. From the tree stage on, ``flow/budgets.tcl`` puts a
+maximum and a minimum output delay on every request pin of every partition,
+referred to the partition's clock pin, so that the top's repairs take the
+partition's mean clock arrival plus the pin's budget as the required time.
+That mean is the arrival at the clock pin, midway between early and late,
+plus the partition's mean register latency from its clock pin, which the
+partition's timing view of each corner writes beside its Liberty file
+(``rvu_lane_SS.latency``: 246.1 ps at SS and 152.2 ps at FF for the
+partition of ``e2627ad`` and ``6a8e9fc``, which is the same). OpenSTA takes the reference pin's late arrival for
+setup and its early one for hold, and the delays allow for both. The setup
+side keeps 10 ps inside the budget (``budget_margin``): flat, the same
+partition's registers read their mean 5.1 ps later from the clock pin of
+``u_lane3`` (251.2 ps), and the wires change after the last repair. The hold
+side takes the margins of the hold repairs. The clock, ``scan_en`` (held by
+case analysis) and the scan inputs (setup cut) are left out. These delays
+bind in the flow only: sign-off still times the partitions by their views,
+and the flat timing script judges the budgets.
+
 Every data input of a partition switches within 15 to 100 ps. The views are
 characterized at 100 ps (SS and TT) and 15 ps (FF) and carry a 100 ps
 transition limit on each data input, so the top's repair and sign-off hold

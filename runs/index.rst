@@ -246,7 +246,7 @@ placement. Hold, overflow and DRC columns stay empty until routing.
      - 1,374 hold buffers
    * - :doc:`release_13`
      - rvu_lane
-     - GDS, one clean run of ``e2627ad``, spare cells, sign-off PASS (release 1.3)
+     - GDS, first clean run of release 1.3 (``e2627ad``), spare cells, sign-off PASS
      - +23.0
      - 0
      - +10.6
@@ -255,13 +255,31 @@ placement. Hold, overflow and DRC columns stay empty until routing.
      - 609 hold buffers, 253 spare cells
    * - :doc:`release_13`
      - rvu_top
-     - GDS, one clean run of ``e2627ad``, spare cells, sign-off FAIL (``equiv`` undecided on two spare flops, a ``tool:`` row)
+     - GDS, first clean run of release 1.3 (``e2627ad``), spare cells, sign-off FAIL (``equiv`` undecided on two spare flops); address 837.4 ps against its 760 ps budget
      - +25.3
      - 0
      - +10.0
      - 0
      - 0
      - 1,315 hold buffers, 345 spare cells
+   * - :doc:`release_13`
+     - rvu_lane
+     - GDS, one clean run of ``6a8e9fc``, the same partition, sign-off PASS (release 1.3)
+     - +23.0
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 609 hold buffers, 253 spare cells
+   * - :doc:`release_13`
+     - rvu_top
+     - GDS, one clean run of ``6a8e9fc``, request paths held to the partition budgets, sign-off OPEN (``equiv``, a ``tool:`` row)
+     - +36.7
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 1,322 hold buffers, 345 spare cells; address 722.9 ps of 760 ps
 
 .. toctree::
    :maxdepth: 1

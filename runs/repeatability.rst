@@ -242,4 +242,11 @@ database equal as DEF, the netlists, parasitics and views equal as text
 without their dates, and the GDS of both levels equal with the record dates
 masked and by XOR (run record "Release 1.3: spare cells and partition
 budgets"). An earlier pair of builds of ``5107aa3``, stopped after the
-partition, gave identical partitions too.
+partition, gave identical partitions too. The release commit ``6a8e9fc``,
+which adds the top's budget constraints, was built the same way, the second
+build started 37 min after the clean run, and compared the same: all 36
+items of the builds and the 20 hand-off views agree, and only the manifest
+differs, in the SHA-256 of the dated GDS and SPEF files and the dirty flag.
+Its partition is the same as that of ``e2627ad``, and so were the top's tree
+stage and global routing reports in an earlier trial of the change at the
+top from the scan database of ``e2627ad``, at the same thread count.

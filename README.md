@@ -14,7 +14,7 @@ times, with 51 SRAM macros.
 
 The lane partition is **signed off** and the top level passes every
 sign-off check but one. One uninterrupted `make signoff
-SIGNOFF_FLAGS=--record` on a clean clone of commit `e2627ad` gives `SIGNOFF
+SIGNOFF_FLAGS=--record` on a clean clone of commit `6a8e9fc` gives `SIGNOFF
 PASS` on the partition (28 checks, and its release bars). On the top, 28
 checks pass and `equiv` leaves the next state of two spare flops undecided at
 the sign-off command's fixed solver limit, which stands in `signoff/pending`
@@ -24,36 +24,37 @@ metal-only change (253 in 11 groups in the partition, 345 in 15 groups at
 the top, about 2% of each level's standard-cell area). A second build of the
 same commit, made at the same time from another empty folder, gave the same
 DEF of every stage, the same GDS and the same views at both levels. The
-partition's pins take budgets derived bus by bus from the top as built. The
-partition meets all of them and the top all but the translated address, which
-now arrives up to 77 ps after its budget. The top's hold slack is back above
-release 1.1's floor (+10.0 ps). The target of one hold buffer for every four
-flops is not met: 609 in the partition and 1,315 at the top.
+partition's pins take budgets derived bus by bus from the top as built, the
+top's flow holds its request paths to them, and both levels meet all of
+them: the translated address, the longest request, keeps 37.1 ps of its
+760 ps. The top's hold slack is above release 1.1's floor (+11.4 ps at
+sign-off, +9.5 ps flat). The target of one hold buffer for every four flops
+is not met: 609 in the partition and 1,322 at the top.
 
 ## Targets and results
 
-Figures come from the clean run of commit `e2627ad` (run record
+Figures come from the clean run of commit `6a8e9fc` (run record
 runs/release_13.rst), and the sign-off figures are those of
 `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 1.0 GHz at SS, hold at FF | setup +23.0 ps, hold +10.6 ps (sign-off) | runs/release_13.rst |
-| Core clock, top | 1.0 GHz at SS, hold at FF, both modes | setup +25.3 ps, hold +10.0 ps (sign-off, partitions by their views) | runs/release_13.rst |
-| Top hold, release 1.1 floor | at least +7.0 ps at sign-off, +7.6 ps flat | +10.0 ps at sign-off, +7.7 ps flat | runs/release_13.rst |
-| Clock slew, top | at most 60 ps at TT | 44.0 ps (sign-off) | runs/release_13.rst |
-| Port skew | at most 50 ps | partition 18.9 ps, top 22.0 ps (sign-off, worst corner) | runs/release_13.rst |
-| Flat timing | met at SS and FF in both modes | met: worst setup +19.3 ps and hold +7.7 ps (scripts/flat_timing.sh) | runs/release_13.rst |
-| Partition budgets | the top within every bus's latest and earliest arrival | every earliest arrival and the top's side of every response met; the address reaches 837.4 ps against 760 ps, **not met** (scripts/flat_timing.sh) | runs/release_13.rst |
+| Core clock, top | 1.0 GHz at SS, hold at FF, both modes | setup +36.7 ps, hold +11.4 ps (sign-off, partitions by their views) | runs/release_13.rst |
+| Top hold, release 1.1 floor | at least +7.0 ps at sign-off, +7.6 ps flat | +11.4 ps at sign-off, +9.5 ps flat | runs/release_13.rst |
+| Clock slew, top | at most 60 ps at TT | 42.6 ps (sign-off) | runs/release_13.rst |
+| Port skew | at most 50 ps | partition 18.9 ps, top 17.0 ps (sign-off, worst corner) | runs/release_13.rst |
+| Flat timing | met at SS and FF in both modes | met: worst setup +23.0 ps and hold +9.5 ps (scripts/flat_timing.sh) | runs/release_13.rst |
+| Partition budgets | the top within every bus's latest and earliest arrival | met at every bus of every partition; the address, the longest request, reaches 722.9 ps against 760 ps (scripts/flat_timing.sh) | runs/release_13.rst |
 | Spare cells | about 2% of each level's standard-cell area | partition 253 cells, 34.5 um2 (1.9%), top 345 cells, 47.0 um2 (2.0%) | runs/release_13.rst |
 | Rebuild | two builds give the same databases, GDS and views | same DEF of every stage, GDS (dates masked, XOR 0) and the 20 views; the manifests differ only in the SHA-256 of the dated GDS and SPEF and the dirty flag of `--record` (scripts/compare_builds.py) | runs/release_13.rst |
-| Hold buffers | at most one for every four flops (350 partition, 690 top) | 609 of 1,401 flops in the partition, 1,315 of 2,753 at the top (`make hold-causes`); **not met** | runs/release_13.rst |
+| Hold buffers | at most one for every four flops (350 partition, 690 top) | 609 of 1,401 flops in the partition, 1,322 of 2,753 at the top (`make hold-causes`); **not met** | runs/release_13.rst |
 | Throughput | 1 packet per cycle | 1.0 (bench `workload`) | runs/signoff.csv |
 | Latency | at most 12 cycles | 10 (bench `workload`) | runs/signoff.csv |
-| SLVT share | at most 32% of cells | 16.5% (final netlists, spare cells left out, scripts/slvt_share.py) | runs/release_13.rst |
+| SLVT share | at most 32% of cells | 16.7% (final netlists, spare cells left out, scripts/slvt_share.py) | runs/release_13.rst |
 | Flops behind clock gates | at least 90% | 98.0% (final netlists, spare flops left out, scripts/clock_gate_share.py) | runs/release_13.rst |
 | Idle power | at most 15% of full load | 4.6% at SS, 2.5% at TT (final netlists with parasitics, estimate) | runs/release_13.rst |
-| 25% load power | at most 40% of full load | 29.0% at SS, 27.9% at TT (final netlists with parasitics, estimate) | runs/release_13.rst |
+| 25% load power | at most 40% of full load | 29.1% at SS, 27.9% at TT (final netlists with parasitics, estimate) | runs/release_13.rst |
 | SRAM enables and clock gates | none in idle, only the addressed resources | memory enables met; activity bench passes 12 of 12 runs | runs/release_13.rst |
 | Static IR drop, sign-off | 0.5% partition, 1.9% top at the workload | partition 0.29%, top 0.92% on the worse rail, fed at the bumps (estimates) | runs/release_13.rst |
 | Static IR drop, own map | 3% at 1.25 times full load | rvu_top VDD 1.06% (share 2.375%), rvu_top VSS 1.92% (share 2.375%), rvu_lane VDD 0.33% (share 0.625%), rvu_lane VSS 0.31% (share 0.625%) (scripts/ir_map.py, estimate) | runs/release_13.rst |
@@ -77,10 +78,11 @@ specified (specification, Floorplan, Spare cells) and checked on the final
 databases (`make spare-cells`). A rebuild repeats: the two builds of the
 release commit agree in every stage database's DEF, the GDS and the hand-off
 views (runs/release_13.rst), after the mirroring pass was dropped
-(runs/repeatability.rst). Design review rows 19 and 20 are closed by the
-per-bus partition budgets (specification, Partition boundary), which the
-top's flat timing and the partition's sign-off meet in the clean run, and the
-top's hold slack is back above release 1.1's floor.
+(runs/repeatability.rst). Design review rows 19 and 20 are closed: the
+partition takes per-bus budgets (specification, Partition boundary), the
+top's flow holds its request paths to them (`flow/budgets.tcl`), and in the
+clean run the partition's sign-off and the top's flat timing meet every one.
+The top's hold slack is above release 1.1's floor.
 
 Open:
 
@@ -92,17 +94,13 @@ Open:
   `scripts/scan_functional.py` show on the same databases, so their next
   state with `scan_en` at 0 is 0. Until the command decides them, the top is
   not signed off and its release bars fail.
-* Design review row 19: the partition closes on its 760 ps address budget,
-  but the top as built lets the translated address arrive up to 837.4 ps
-  after the partition's mean clock arrival at SS, since the top's flow times
-  the requests against the partition's views, which no longer carry the
-  address pins' hold buffers (`signoff/pending`, row `partition_budgets`).
-  Flat timing meets every path (+19.3 ps of setup, +7.7 ps of hold) and
-  fails on this budget alone, so `make own` fails.
-* Hold buffers: 609 in the partition and 1,315 at the top, against the
+* The partition budgets bind in the top's flow only: the top's sign-off
+  times the partitions by their views, so only the flat timing script of
+  `make own` judges the budgets (design review, row 26).
+* Hold buffers: 609 in the partition and 1,322 at the top, against the
   target of 350 and 690 (`signoff/pending`, row `hold_buffers`). The
   partition's P1 to P3 stages take 243 and its operand and condition pins
-  132, and the top's ingress pins 590 (runs/release_13.rst).
+  132, and the top's ingress pins 585 (runs/release_13.rst).
 * Design review rows 21 to 25, from the review of the new budgets and the
   spare-cell plan: the partition's sign-off and flat timing count the
   response budgets from frames some 28 ps apart at FF (row 21, covered by
@@ -120,7 +118,7 @@ Open:
 * Mutant survivors of the sign-off command's draw remain, each caught by the
   activity bench (doc/verification.rst).
 
-Release 1.3 (doc/release.rst) is commit `5eb7ff4`, taken from this run.
+Release 1.3 (doc/release.rst) is taken from this run; its commit is named in doc/release.rst's history once it lands.
 
 ## Using it
 
