@@ -1,8 +1,9 @@
 Release 1.3
 ===========
 
-Release 1.3 of Zogno-RVU is the commit of the main branch that adds this
-section. Its databases come from one uninterrupted ``make signoff
+Release 1.3 of Zogno-RVU is commit ``576072e`` of the main branch, which
+replaces the first cut of the release (``5eb7ff4``, from the clean run of
+``e2627ad``). Its databases come from one uninterrupted ``make signoff
 SIGNOFF_FLAGS=--record`` on a clean clone of commit ``6a8e9fc``, which
 rebuilt both levels, signed each off, and ran ``make own`` and ``make views``
 in 147 min, with exit status 0. The commits after it change only documents,

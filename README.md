@@ -118,7 +118,7 @@ Open:
 * Mutant survivors of the sign-off command's draw remain, each caught by the
   activity bench (doc/verification.rst).
 
-Release 1.3 (doc/release.rst) is taken from this run; its commit is named in doc/release.rst's history once it lands.
+Release 1.3 (doc/release.rst) is commit `576072e`, taken from this run. The first clean run of release 1.3, of `e2627ad` (released earlier as `5eb7ff4`), failed the address budget.
 
 ## Using it
 
