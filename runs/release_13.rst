@@ -42,9 +42,9 @@ flat timing script on the translated address, which reached ``u_lane3``
 837.4 ps after the partition's mean clock arrival against its 760 ps budget
 (below, "The first clean run"). Commit ``6a8e9fc`` adds ``flow/budgets.tcl``
 and the latency files that it reads, and changes nothing else that the
-partition's build reads: its databases, GDS and views are the same as those
-of ``e2627ad`` (final DEF and netlist the same without their dates, and the
-three Liberty views byte for byte). The partition's figures below are
+partition's build reads: its final database and views are the same as those
+of ``e2627ad`` (final DEF and netlist the same without their dates, the
+abstract LEF and the three Liberty views byte for byte). The partition's figures below are
 therefore those of both runs.
 
 Before the clean run, the change was judged on the top alone, from the
