@@ -434,19 +434,74 @@ rows below failed.
        reads them
    * - 26
      - The output delays of ``flow/budgets.tcl`` count the partition's mean
-       clock arrival from the latency that its own timing view measures
-       with an ideal clock edge at its pin (246.1 ps at SS). Flat, with the
-       top's buffer driving the pin, the same registers read 251.2 ps from
-       the pin of ``u_lane3`` in the build of ``e2627ad``, so the flow's
-       required time lies 5.1 ps inside the budget, on top of the 10 ps
-       margin. The constraints bind only in the flow's repairs: the top's
-       sign-off reads the views, whose checks let a request take more than
-       its budget, so a later top change that skips the flow (a metal-only
-       change) is judged against the budgets by the flat timing script
-       alone.
+       clock arrival from the latency that its own timing view measures with
+       an ideal edge at its clock pin (246.1 ps at SS, 152.2 ps at FF). With
+       the 25.4 ps edge that the top gives ``u_lane2/clk`` at SS, the same
+       session reads 253.8 ps, and with 12 ps at FF 154.6 ps. On the build of
+       ``6a8e9fc`` the flow's mean therefore lies 5.3 to 6.2 ps before the
+       flat mean at SS, which takes most of the 10 ps margin on the safe
+       side, and 0.9 to 1.1 ps before it at FF, where the hold side has no
+       margin of its own and is about 1 ps looser than the flat check. The
+       constraints bind only in the flow's repairs: the top's sign-off reads
+       the views, whose checks let a request take more than its budget, so a
+       later top change that skips the flow (a metal-only change) is judged
+       against the budgets by the flat timing script alone.
      - low
-     - open by design. The flat timing script of ``make own`` judges every
-       request bus against its budget on each build; in the clean run of
-       ``6a8e9fc`` the address keeps 37.1 ps of its 760 ps.
+     - open. The flat timing script of ``make own`` judges every request
+       bus against its budget on each build; in the clean run of
+       ``6a8e9fc`` the address keeps 37.1 ps of its 760 ps and the tightest
+       earliest margin of a held pin is 10.3 ps (``u_lane3/clk_en``). The
+       latency would be measured at the edge that the top gives the pin.
      - flat timing script (latest and earliest arrival at every request bus,
        SS and FF, both modes)
+   * - 27
+     - ``flow/budgets.tcl`` leaves the scan inputs out on both sides, but the
+       top's functional constraints cut only setup from them, and both
+       partition SDCs give ``scan_in`` a 10 ps earliest budget. Only the
+       view's hold check stands at the pin, which ``u_lane1/scan_in[3]``
+       (from the top's ``scan_in[7]`` port) passes by +51.6 ps at FF, while
+       flat it arrives 16.8 ps after the partition's mean, 6.8 ps inside
+       its budget. That is the smallest earliest margin of any request pin
+       in the build of ``6a8e9fc``, and nothing in the flow holds it.
+     - medium
+     - open. A minimum output delay on the scan inputs would let the hold
+       repairs keep the budget.
+     - flat timing script (earliest arrival at ``scan_in``, FF, both modes)
+   * - 28
+     - The repairs at the tree stage and at global routing take their 40 ps
+       setup margin on the budget endpoints too, on top of the 10 ps budget
+       margin, so they work until each request is 50 ps inside its budget,
+       not 10 ps as the settings' comment and the specification state. The
+       routed repair's SLVT swaps (20 ps window) also take these endpoints;
+       the worst of them, ``u_lane2/req_addr[6]``, ends at +21.9 ps in the
+       flow, just outside the window.
+     - low
+     - open. No timing is wrong, but repair effort and SLVT cells go to
+       paths that meet their budget. The margins would be stated together.
+     - not covered
+   * - 29
+     - The output delays fold in the difference between the reference pin's
+       late and mid arrival at SS (14.8 ps at ``u_lane2/clk``) and between
+       its early and mid arrival at FF (-4.5 to -4.8 ps), which is right
+       only because OpenSTA takes the reference pin's late arrival for setup
+       and its early one for hold. Nothing in the flow checks that. On the
+       final top of ``6a8e9fc``, all 592 constrained pins' required times
+       equal the mean plus the budget (less the margin at SS) to 0.01 ps.
+     - low
+     - open. One path query after the delays are set, compared with the
+       mean plus the budget, would stop a stage that gets another required
+       time.
+     - not covered in the flow; a session on the final database
+   * - 30
+     - ``constrain_partition_budgets`` subtracts the partition's clock
+       uncertainty (``rvu_lane_func.sdc``), while OpenSTA applies the top's
+       (``rvu_top_func.sdc``). Both are 30 ps for setup and 8 ps for hold,
+       so the required times are exact, but a change to either SDC alone
+       would move every budget by the difference. The procedure also names
+       the corners SS and FF and reads ``rvu_lane_func.sdc`` for every black
+       box, and ``flow/budgets.tcl`` sits in the settings that every
+       partition stage depends on, so an edit to it rebuilds the partition,
+       which never calls it.
+     - low
+     - open.
+     - not covered

@@ -149,7 +149,11 @@ Known limits
 * The top's flow holds its request paths to the partition's budgets
   (``flow/budgets.tcl``), but its sign-off times the partitions by their
   views, so only the flat timing script of ``make own`` judges the budgets.
-  The address keeps 37.1 ps of its 760 ps.
+  The address keeps 37.1 ps of its 760 ps. A review of the constraints found
+  the scan inputs' earliest budget not held in the flow (6.8 ps inside it,
+  flat), the view's latency measured with an ideal clock edge, the repairs'
+  margins stacking, and a reliance on how OpenSTA takes a reference pin that
+  the flow does not check (design review, rows 26 to 30).
 * The top holds 1,322 hold buffers for 2,753 flops and each partition 609
   for 1,401, against one for every four flops.
 * The SRAM views (fakeram and fakeregfile) are typical-only, so every path

@@ -787,11 +787,15 @@ partition's timing view of each corner writes beside its Liberty file
 (``rvu_lane_SS.latency``: 246.1 ps at SS and 152.2 ps at FF for the
 partition of ``e2627ad`` and ``6a8e9fc``, which is the same). OpenSTA takes the reference pin's late arrival for
 setup and its early one for hold, and the delays allow for both. The setup
-side keeps 10 ps inside the budget (``budget_margin``): flat, the same
-partition's registers read their mean 5.1 ps later from the clock pin of
-``u_lane3`` (251.2 ps), and the wires change after the last repair. The hold
-side takes the margins of the hold repairs. The clock, ``scan_en`` (held by
-case analysis) and the scan inputs (setup cut) are left out. These delays
+side keeps 10 ps inside the budget (``budget_margin``), for the wires that
+change after the last repair and because the view measures the latency with
+an ideal edge at the clock pin: flat, with the top's edge, the same
+registers read their mean 5 to 6 ps later at SS and about 1 ps later at FF
+(design review, row 26). The hold side takes the margins of the hold
+repairs, and the repairs' own setup margin comes on top of the budget margin
+(row 28). The clock, ``scan_en`` (held by
+case analysis) and the scan inputs are left out, although only setup is cut
+from the scan inputs (row 27). These delays
 bind in the flow only: sign-off still times the partitions by their views,
 and the flat timing script judges the budgets.
 

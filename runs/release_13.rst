@@ -617,7 +617,14 @@ What failed or went unchecked
   flat timing script failed on the translated address's latest arrival.
 * The budgets that ``flow/budgets.tcl`` puts on the request pins bind in the
   flow's repairs only. Sign-off times the partitions by their views, and only
-  the flat timing script of ``make own`` judges the budgets.
+  the flat timing script of ``make own`` judges the budgets. A review of the
+  constraints on this build's final top (every one of the 592 held pins'
+  required times equals the partition's mean plus its budget to 0.01 ps)
+  found five weaknesses, listed as design review rows 26 to 30: the scan
+  inputs' earliest budget is not held (met flat with 6.8 ps), the views'
+  latency is measured with an ideal clock edge, the repairs' margins stack,
+  the flow relies unchecked on how OpenSTA takes a reference pin, and it
+  takes the partition's uncertainty for the top's.
 * The hold-buffer target is missed at both levels.
 * The spare cells were not used in a trial metal-only change, so no ECO
   through them was routed or timed. Their reach was measured on the placed

@@ -96,7 +96,12 @@ Open:
   not signed off and its release bars fail.
 * The partition budgets bind in the top's flow only: the top's sign-off
   times the partitions by their views, so only the flat timing script of
-  `make own` judges the budgets (design review, row 26).
+  `make own` judges the budgets. A review of `flow/budgets.tcl` found the
+  scan inputs' earliest budget not held in the flow (met flat with 6.8 ps),
+  the latency of the views measured with an ideal clock edge (5 to 6 ps
+  early at SS, about 1 ps at FF), the repairs' margins stacking to 50 ps, an
+  unchecked reliance on how OpenSTA takes a reference pin, and the
+  partition's uncertainty taken for the top's (design review, rows 26 to 30).
 * Hold buffers: 609 in the partition and 1,322 at the top, against the
   target of 350 and 690 (`signoff/pending`, row `hold_buffers`). The
   partition's P1 to P3 stages take 243 and its operand and condition pins
