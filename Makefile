@@ -254,6 +254,13 @@ hold-causes: $(LANE)/final.odb $(TOP)/final.odb
 spare-cells: $(LANE)/final.odb $(TOP)/final.odb
 	$(call level_reports,spare_cells,scripts/spare_cells.tcl,grep -E '^(PASS|FAIL|largest|clock pins)')
 
+# The top's budget constraints against the partition's mean clock arrival plus each budget
+.PHONY: budget-constraints
+budget-constraints: $(TOP)/final.odb
+	@mkdir -p build/logs
+	@LEVEL=rvu_top $(OPENROAD) -no_init -exit scripts/budget_constraints.tcl > build/logs/budget_constraints.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL)' build/logs/budget_constraints.log || tail -5 build/logs/budget_constraints.log; exit $$status
+
 # Cell counts and areas, the clock tree and its insertion delay of both levels
 .PHONY: block-figures
 block-figures: $(LANE)/final.odb $(TOP)/final.odb

@@ -488,10 +488,11 @@ rows below failed.
        final top of ``6a8e9fc``, all 592 constrained pins' required times
        equal the mean plus the budget (less the margin at SS) to 0.01 ps.
      - low
-     - open. One path query after the delays are set, compared with the
-       mean plus the budget, would stop a stage that gets another required
-       time.
-     - not covered in the flow; a session on the final database
+     - partly. ``make budget-constraints`` (``scripts/budget_constraints.tcl``)
+       compares every held pin's required time with the mean plus the
+       budget on a final database, and passes on the build of ``6a8e9fc``
+       (592 pins, within 0.00 ps). The flow's stages do not run it.
+     - ``make budget-constraints`` on the final top
    * - 30
      - ``constrain_partition_budgets`` subtracts the partition's clock
        uncertainty (``rvu_lane_func.sdc``), while OpenSTA applies the top's

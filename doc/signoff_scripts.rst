@@ -480,6 +480,22 @@ and parasitics exist, the script times the partition alone and fails.
 Layout reports
 --------------
 
+``make budget-constraints`` runs ``scripts/budget_constraints.tcl`` on the
+top's final database with its parasitics. It applies the flow's budget
+constraints (``flow/budgets.tcl``) as the repairs do, and then, for every
+request pin of every partition that they hold, takes OpenSTA's required time
+at the output-delay end: at SS for setup and at FF for hold. Each must equal
+the partition's mean clock arrival plus the pin's budget, less
+``budget_margin`` on the setup side, within 0.05 ps. The mean is the clock
+pin's arrival, midway between early and late, plus the latency file that the
+partition's view writes. A pin without an output-delay end fails. This shows
+whether OpenSTA takes the reference pin's arrival as the constraints assume
+(design review, row 29). With ``BUDGET_MARGIN`` set, the constraints take
+that margin while the check still expects the settings' one, which is how
+the check was seen to fail: ``BUDGET_MARGIN=0`` on the release 1.3 build
+gives ``FAIL budget constraints: 592 of 1184 pin checks off their budget,
+worst by 10.00 ps``.
+
 ``make hold-causes`` runs ``scripts/hold_causes.tcl`` on the final database of
 each level. It counts the instances whose names begin with ``hold``, which are
 the flow's hold buffers, and traces the earliest path through each at FF.

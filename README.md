@@ -140,6 +140,7 @@ which is the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make views` | the hand-off views of both levels with their manifest, in `build/handoff/` |
 | `make activity` | the clock gate and memory activity bench on the RTL |
 | `make hold-causes` | the hold buffers of both levels counted by the cause of their earliest path |
+| `make budget-constraints` | the top's budget constraints on its final database, against the partitions' mean clock arrival plus each budget |
 | `make lane-spares`, `make top-spares` | the spare cells of one level after its placement, with `reports/spares.txt`; `make lane-image` draws them in `reports/spares.png` |
 | `make spare-cells` | the spare cells of both final databases: counts, dont_touch marks, ties, scan chains and clock arrival against their leaf |
 | `make block-figures` | placed instances, cell area, spare cells, hold buffers, clock-tree cells and insertion delay of both levels |
