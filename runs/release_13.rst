@@ -619,7 +619,10 @@ What failed or went unchecked
   flow's repairs only. Sign-off times the partitions by their views, and only
   the flat timing script of ``make own`` judges the budgets. A review of the
   constraints on this build's final top (every one of the 592 held pins'
-  required times equals the partition's mean plus its budget to 0.01 ps)
+  required times equals the partition's mean plus its budget, less the
+  margin at SS, which ``make budget-constraints`` now checks:
+  ``PASS budget constraints: 592 request pins, required times within 0.00 ps
+  of the mean clock arrival plus the budget``)
   found five weaknesses, listed as design review rows 26 to 30: the scan
   inputs' earliest budget is not held (met flat with 6.8 ps), the views'
   latency is measured with an ideal clock edge, the repairs' margins stack,
