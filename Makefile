@@ -16,7 +16,10 @@ SIGNOFF_FLAGS ?=
 RTL ?= rtl/rvu_pkg.sv $(filter-out rtl/rvu_pkg.sv,$(wildcard rtl/*.sv))
 LANE := build/rvu_lane
 TOP := build/rvu_top
-SETTINGS := flow/settings/platform.tcl flow/settings/openroad.tcl flow/budgets.tcl
+SETTINGS := flow/settings/platform.tcl flow/settings/openroad.tcl
+# The budget procedures serve the top's stages alone, so an edit to them
+# leaves the partition as it is.
+TOP_SETTINGS := $(SETTINGS) flow/budgets.tcl
 CORNERS := SS TT FF
 MODES := func shift
 
@@ -138,40 +141,40 @@ LANE_VIEWS := $(LANE)/rvu_lane.lef $(foreach corner,$(CORNERS),$(LANE)/rvu_lane_
 $(TOP)/synth.v: $(RTL) flow/synth.tcl flow/settings/platform.tcl flow/settings/rvu_top.tcl
 	$(call stage,rvu_top,synth,env RTL_FILES="$(RTL)" $(YOSYS) -c flow/synth.tcl)
 
-$(TOP)/floorplan.odb: $(TOP)/synth.v $(LANE_VIEWS) flow/floorplan_top.tcl flow/sdc/rvu_top_func.sdc $(SETTINGS) flow/settings/rvu_top.tcl
+$(TOP)/floorplan.odb: $(TOP)/synth.v $(LANE_VIEWS) flow/floorplan_top.tcl flow/sdc/rvu_top_func.sdc $(TOP_SETTINGS) flow/settings/rvu_top.tcl
 	$(call stage,rvu_top,floorplan,$(OPENROAD) -no_init -exit flow/floorplan_top.tcl)
 
-$(TOP)/pdn.odb: $(TOP)/floorplan.odb flow/pdn_top.tcl $(SETTINGS) flow/settings/rvu_top.tcl
+$(TOP)/pdn.odb: $(TOP)/floorplan.odb flow/pdn_top.tcl $(TOP_SETTINGS) flow/settings/rvu_top.tcl
 	$(call stage,rvu_top,pdn,$(OPENROAD) -no_init -exit flow/pdn_top.tcl)
 
-$(TOP)/place.odb: $(TOP)/pdn.odb $(LANE_VIEWS) flow/place.tcl flow/sdc/rvu_top_func.sdc $(SETTINGS) flow/settings/rvu_top.tcl
+$(TOP)/place.odb: $(TOP)/pdn.odb $(LANE_VIEWS) flow/place.tcl flow/sdc/rvu_top_func.sdc $(TOP_SETTINGS) flow/settings/rvu_top.tcl
 	$(call stage,rvu_top,place,$(OPENROAD) -no_init -exit flow/place.tcl)
 
-$(TOP)/spares.odb: $(TOP)/place.odb $(LANE_VIEWS) flow/spares.tcl flow/sdc/rvu_top_func.sdc $(SETTINGS) flow/settings/rvu_top.tcl
+$(TOP)/spares.odb: $(TOP)/place.odb $(LANE_VIEWS) flow/spares.tcl flow/sdc/rvu_top_func.sdc $(TOP_SETTINGS) flow/settings/rvu_top.tcl
 	$(call stage,rvu_top,spares,$(OPENROAD) -no_init -exit flow/spares.tcl)
 
-$(TOP)/scan.odb: $(TOP)/spares.odb $(LANE)/reports/scan_chains.txt flow/scan.tcl flow/sdc/rvu_top_func.sdc $(SETTINGS) flow/settings/rvu_top.tcl
+$(TOP)/scan.odb: $(TOP)/spares.odb $(LANE)/reports/scan_chains.txt flow/scan.tcl flow/sdc/rvu_top_func.sdc $(TOP_SETTINGS) flow/settings/rvu_top.tcl
 	$(call stage,rvu_top,scan,$(OPENROAD) -no_init -exit flow/scan.tcl)
 
-$(TOP)/cts.odb: $(TOP)/scan.odb $(LANE_VIEWS) flow/cts.tcl flow/sdc/rvu_top_func.sdc $(SETTINGS) flow/settings/rvu_top.tcl
+$(TOP)/cts.odb: $(TOP)/scan.odb $(LANE_VIEWS) flow/cts.tcl flow/sdc/rvu_top_func.sdc $(TOP_SETTINGS) flow/settings/rvu_top.tcl
 	$(call stage,rvu_top,cts,$(OPENROAD) -no_init -exit flow/cts.tcl)
 
-$(TOP)/global_route.odb: $(TOP)/cts.odb flow/global_route.tcl flow/sdc/rvu_top_func.sdc $(SETTINGS) flow/settings/rvu_top.tcl
+$(TOP)/global_route.odb: $(TOP)/cts.odb flow/global_route.tcl flow/sdc/rvu_top_func.sdc $(TOP_SETTINGS) flow/settings/rvu_top.tcl
 	$(call stage,rvu_top,global_route,$(OPENROAD) -no_init -exit flow/global_route.tcl)
 
-$(TOP)/route.odb: $(TOP)/global_route.odb flow/detail_route.tcl $(SETTINGS) flow/settings/rvu_top.tcl
+$(TOP)/route.odb: $(TOP)/global_route.odb flow/detail_route.tcl $(TOP_SETTINGS) flow/settings/rvu_top.tcl
 	$(call stage,rvu_top,detail_route,$(OPENROAD) -no_init -exit flow/detail_route.tcl)
 
-$(TOP)/eco1.odb: $(TOP)/route.odb flow/eco.tcl flow/sdc/rvu_top_func.sdc $(SETTINGS) $(LANE_VIEWS) flow/settings/rvu_top.tcl
+$(TOP)/eco1.odb: $(TOP)/route.odb flow/eco.tcl flow/sdc/rvu_top_func.sdc $(TOP_SETTINGS) $(LANE_VIEWS) flow/settings/rvu_top.tcl
 	$(call stage,rvu_top,eco,env ECO_FROM=route ECO_TO=eco1 $(OPENROAD) -no_init -exit flow/eco.tcl)
 
-$(TOP)/eco1.spef: $(TOP)/eco1.odb flow/extract.tcl $(SETTINGS)
+$(TOP)/eco1.spef: $(TOP)/eco1.odb flow/extract.tcl $(TOP_SETTINGS)
 	$(call stage,rvu_top,eco1_extract,env DATABASE=eco1 $(OPENROAD) -no_init -exit flow/extract.tcl)
 
-$(TOP)/eco.odb: $(TOP)/eco1.odb $(TOP)/eco1.spef flow/eco.tcl flow/sdc/rvu_top_func.sdc $(SETTINGS) $(LANE_VIEWS) flow/settings/rvu_top.tcl
+$(TOP)/eco.odb: $(TOP)/eco1.odb $(TOP)/eco1.spef flow/eco.tcl flow/sdc/rvu_top_func.sdc $(TOP_SETTINGS) $(LANE_VIEWS) flow/settings/rvu_top.tcl
 	$(call stage,rvu_top,eco2,env ECO_FROM=eco1 ECO_TO=eco $(OPENROAD) -no_init -exit flow/eco.tcl)
 
-$(TOP)/final.odb: $(TOP)/eco.odb flow/final.tcl $(SETTINGS)
+$(TOP)/final.odb: $(TOP)/eco.odb flow/final.tcl $(TOP_SETTINGS)
 	$(call stage,rvu_top,final,$(OPENROAD) -no_init -exit flow/final.tcl)
 
 $(TOP)/final.gds: $(TOP)/final.odb $(LANE)/final.gds flow/stream.sh flow/settings/platform.tcl
@@ -183,10 +186,10 @@ $(TOP)/reports/spares.png: $(TOP)/spares.odb flow/image.tcl
 $(TOP)/reports/%.png: $(TOP)/%.odb flow/image.tcl
 	$(call stage,rvu_top,image_$*,env STAGE=$* $(OPENROAD) -no_init -exit flow/image.tcl)
 
-$(TOP)/reports/check_setup_%.txt: $(TOP)/place.odb $(LANE_VIEWS) flow/check_sdc.tcl flow/sdc/rvu_top_%.sdc $(SETTINGS)
+$(TOP)/reports/check_setup_%.txt: $(TOP)/place.odb $(LANE_VIEWS) flow/check_sdc.tcl flow/sdc/rvu_top_%.sdc $(TOP_SETTINGS)
 	$(call stage,rvu_top,sdc_$*,env MODE=$* $(OPENROAD) -no_init -exit flow/check_sdc.tcl)
 
-$(TOP)/reports/final_timing_%.txt: $(TOP)/final.odb $(LANE_VIEWS) flow/timing.tcl flow/sdc/rvu_top_%.sdc $(SETTINGS)
+$(TOP)/reports/final_timing_%.txt: $(TOP)/final.odb $(LANE_VIEWS) flow/timing.tcl flow/sdc/rvu_top_%.sdc $(TOP_SETTINGS)
 	$(call stage,rvu_top,timing_$*,env MODE=$* $(OPENROAD) -no_init -exit flow/timing.tcl)
 
 # Rebuild both levels from nothing, then sign each off
@@ -249,14 +252,18 @@ endef
 hold-causes: $(LANE)/final.odb $(TOP)/final.odb
 	$(call level_reports,hold_causes,scripts/hold_causes.tcl,awk 'shown || /^hold buffers in/ { shown = 1; print }')
 
-# The spare cells of both levels, their marks, chains and clock arrivals
+# The spare cells of both levels, their marks, chains and clock arrivals, and
+# a four-state simulation of the reset that shows every spare flop clocked
 .PHONY: spare-cells
 spare-cells: $(LANE)/final.odb $(TOP)/final.odb
 	$(call level_reports,spare_cells,scripts/spare_cells.tcl,grep -E '^(PASS|FAIL|largest|clock pins)')
+	@echo "spare_reset: both levels"
+	@python3 scripts/spare_reset.py $(FINAL_NETLISTS) > build/logs/spare_reset.log 2>&1; \
+	  status=$$?; grep -E '^(not set|PASS|FAIL)' build/logs/spare_reset.log || tail -5 build/logs/spare_reset.log; exit $$status
 
 # The top's budget constraints against the partition's mean clock arrival plus each budget
 .PHONY: budget-constraints
-budget-constraints: $(TOP)/final.odb
+budget-constraints: $(TOP)/final.odb $(LANE)/rvu_lane_SS.lib $(LANE)/rvu_lane_FF.lib flow/budgets.tcl
 	@mkdir -p build/logs
 	@LEVEL=rvu_top $(OPENROAD) -no_init -exit scripts/budget_constraints.tcl > build/logs/budget_constraints.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)' build/logs/budget_constraints.log || tail -5 build/logs/budget_constraints.log; exit $$status

@@ -426,12 +426,21 @@ rows below failed.
        are on ``clk``, so the AHB slave has no spare flop on a running
        ``hclk`` leaf.
      - medium
-     - none yet. Each group would take a leaf of the unit's ungated clock,
-       or of the stage that it serves as named in the plan (at the top, an
-       ``hclk`` leaf for the bridge groups). The specification would list
-       each group's clock.
-     - not covered; ``reports/spares.txt`` lists the clocks but no check
-       reads them
+     - fixed. Each group's three flops take up to three clocks of their unit:
+       the clocks of the unit's registers within 15 um of the group
+       (``spare_clock_reach``), the nearest of each clock domain first, gated
+       clocks before root nets, and only clocks that run during reset
+       (``flow/spares.tcl``; specification, Floorplan, Spare cells). Bank
+       groups take ``p2_clk`` and ``p3_clk``, ALU groups ``p4_clk`` to
+       ``p6_clk``; at the top ``bridge0`` takes three of the AHB slave's
+       ``hclk`` gates (the wait, scratch and limit gates) and ``bridge1``,
+       beside the bridge core, ``clk``, with no slave register within
+       35 um. At global routing of the trial build this cost 101 hold
+       buffers against one clock a group (1,414 against 1,313); the trial
+       plans are in the run record "Spare flops through reset".
+     - ``reports/spares.txt`` of each build lists every group's clocks;
+       ``make spare-cells`` shows each spare flop clocked in reset. No check
+       reads the choice of clocks against the rule.
    * - 26
      - The output delays of ``flow/budgets.tcl`` count the partition's mean
        clock arrival from the latency that its own timing view measures with
@@ -447,13 +456,19 @@ rows below failed.
        later top change that skips the flow (a metal-only change) is judged
        against the budgets by the flat timing script alone.
      - low
-     - open. The flat timing script of ``make own`` judges every request
-       bus against its budget on each build; in the clean run of
-       ``6a8e9fc`` the address keeps 37.1 ps of its 760 ps and the tightest
-       earliest margin of a held pin is 10.3 ps (``u_lane3/clk_en``). The
-       latency would be measured at the edge that the top gives the pin.
+     - fixed in the flow. ``flow/abstract.tcl`` writes the mean register
+       latency in each corner's own session for transitions of 0 to 80 ps at
+       the clock pin (``rvu_lane_<corner>.latency``), and
+       ``constrain_partition_budgets`` takes it at the late rising transition
+       that the top gives each partition's clock pin at SS and the early one
+       at FF (at the tree stage of the trial build, 29.2 and 14.9 ps at
+       ``u_lane0/clk``: 254.8 and 154.9 ps, against 246.1 and 152.2 ps with
+       the ideal edge). The budgets still bind in the flow only, while
+       sign-off reads the views, so a change that skips the flow is judged
+       against them by the flat timing script alone.
      - flat timing script (latest and earliest arrival at every request bus,
-       SS and FF, both modes)
+       SS and FF, both modes); ``make budget-constraints`` (the flow's
+       required times against the mean at the pin's edge plus the budget)
    * - 27
      - ``flow/budgets.tcl`` leaves the scan inputs out on both sides, but the
        top's functional constraints cut only setup from them, and both
@@ -464,9 +479,11 @@ rows below failed.
        its budget. That is the smallest earliest margin of any request pin
        in the build of ``6a8e9fc``, and nothing in the flow holds it.
      - medium
-     - open. A minimum output delay on the scan inputs would let the hold
-       repairs keep the budget.
-     - flat timing script (earliest arrival at ``scan_in``, FF, both modes)
+     - fixed in the flow. ``constrain_partition_budgets`` puts a minimum output
+       delay for the earliest budget on every scan input of every partition,
+       and no maximum, since functional mode cuts setup from them.
+     - flat timing script (earliest arrival at ``scan_in``, FF, both modes);
+       ``make budget-constraints`` (the hold side of every scan input)
    * - 28
      - The repairs at the tree stage and at global routing take their 40 ps
        setup margin on the budget endpoints too, on top of the 10 ps budget
@@ -476,9 +493,13 @@ rows below failed.
        the worst of them, ``u_lane2/req_addr[6]``, ends at +21.9 ps in the
        flow, just outside the window.
      - low
-     - open. No timing is wrong, but repair effort and SLVT cells go to
-       paths that meet their budget. The margins would be stated together.
-     - not covered
+     - stated. The repairs keep their setup margin on the budget endpoints:
+       at the tree stage and global routing they work each request to 50 ps
+       inside its budget (``setup_margin`` 40 on ``budget_margin`` 10), and
+       the routed repair's SLVT swaps to 30 ps (``eco_setup_margin`` 20 on
+       10). The settings (``flow/settings/rvu_top.tcl``) and the
+       specification (Partition boundary) now say so.
+     - not covered; the flat timing script judges each budget on each build
    * - 29
      - The output delays fold in the difference between the reference pin's
        late and mid arrival at SS (14.8 ps at ``u_lane2/clk``) and between
@@ -504,5 +525,13 @@ rows below failed.
        partition stage depends on, so an edit to it rebuilds the partition,
        which never calls it.
      - low
-     - open.
-     - not covered
+     - fixed. The procedure subtracts the top's own clock uncertainty, read
+       from ``rvu_top_func.sdc`` (``read_clock_uncertainty``), which is what
+       OpenSTA applies at the pins, and reads each black box's budgets from
+       ``flow/sdc/<module>_func.sdc``. ``make budget-constraints`` fails if
+       the two levels' uncertainties of ``clk`` differ. ``flow/budgets.tcl``
+       is a dependency of the top's stages only (``TOP_SETTINGS`` in the
+       Makefile). SS and FF stay named in the procedure as the
+       specification's setup and hold corners of the budgets.
+     - ``make budget-constraints`` (uncertainties of both levels; seen to
+       fail with a partition SDC of another setup uncertainty)

@@ -484,17 +484,48 @@ Layout reports
 top's final database with its parasitics. It applies the flow's budget
 constraints (``flow/budgets.tcl``) as the repairs do, and then, for every
 request pin of every partition that they hold, takes OpenSTA's required time
-at the output-delay end: at SS for setup and at FF for hold. Each must equal
-the partition's mean clock arrival plus the pin's budget, less
-``budget_margin`` on the setup side, within 0.05 ps. The mean is the clock
-pin's arrival, midway between early and late, plus the latency file that the
-partition's view writes. A pin without an output-delay end fails. This shows
-whether OpenSTA takes the reference pin's arrival as the constraints assume
-(design review, row 29). With ``BUDGET_MARGIN`` set, the constraints take
-that margin while the check still expects the settings' one, which is how
-the check was seen to fail: ``BUDGET_MARGIN=0`` on the release 1.3 build
-gives ``FAIL budget constraints: 592 of 1184 pin checks off their budget,
-worst by 10.00 ps``.
+at the output-delay end: at SS for setup and at FF for hold, and for the scan
+inputs at FF alone. Each must equal the partition's mean clock arrival plus
+the pin's budget, less ``budget_margin`` on the setup side, within 0.05 ps.
+The mean is the clock pin's arrival, midway between early and late, plus the
+partition's mean register latency at the transition that the top gives the
+pin (late rising at SS, early rising at FF), read from the latency table that
+the partition's view writes. A pin without an output-delay end fails. This
+shows whether OpenSTA takes the reference pin's arrival as the constraints
+assume (design review, row 29). The check also reads the clock uncertainty
+of ``clk`` from both levels' functional SDCs and fails if they differ, since
+the flow subtracts the top's while the partition's budgets were set against
+its own (row 30). With ``BUDGET_MARGIN`` set, the constraints take that
+margin while the check still expects the settings' one, and ``LANE_SDC``
+names another partition SDC for the uncertainty comparison; that is how the
+check was seen to fail: ``BUDGET_MARGIN=0`` on the release 1.3 build gives
+``FAIL budget constraints: 592 of 1184 pin checks off their budget, worst by
+10.00 ps`` (in the wording of that release), and
+``LANE_SDC=tests/cases/rvu_lane_uncertainty_25.sdc`` on the same build, with
+this release's script, gives ``FAIL budget constraints: 1 failures, the
+first: the top's clock uncertainty (30/8 ps) differs from the partition's
+(25/8 ps)``.
+
+``make spare-cells`` runs ``scripts/spare_cells.tcl`` on the final database of
+each level: the count of spare cells by cell against the settings, their
+``dont_touch`` marks, the ties on every input, that no spare output drives a
+net, that every spare flop is on a scan chain, and each spare flop's clock
+arrival against the other flops of its leaf. It then runs
+``scripts/spare_reset.py`` on both final netlists: a four-state simulation in
+Icarus of the top with its four partitions, from power-up with every flop
+unknown, through the specification's shortest reset (40 ``clk`` cycles of
+``rst_n`` low, 4 ``hclk`` cycles of ``hresetn`` low). Cell models come from
+the kit's Liberty as for the scan shift; the clock gate is written so that it
+passes an edge only while its latched enable is 1, not while it is unknown.
+For every spare flop of the top and of each partition the script counts the
+rising clock edges while ``rst_n`` is low and reads ``QN`` at the end of
+reset; a flop with no edge, or with ``QN`` other than 1 (its data input is
+tied low), fails. This holds the rule that the spare plan follows: every
+spare flop's clock runs during reset, so the reset sets it (specification,
+Floorplan, Spare cells). It fails on the final netlists of the release 1.3
+build (``FAIL spare reset: 3 of 177 spare flops keep their power-up state
+through reset``, the three flops of ``gather3``), and on the case
+``rvu_top_spares_closed.v`` below.
 
 ``make hold-causes`` runs ``scripts/hold_causes.tcl`` on the final database of
 each level. It counts the instances whose names begin with ``hold``, which are
@@ -522,7 +553,8 @@ verdict and one line of its log with the expected ones. The logs go to
 ``build/ci/cases/``. The partition ``rvu_lane_spares.v``, a chain of 40 scan
 flops with a spare group stitched into it, and the top ``rvu_top_spares.v``,
 with its own spare group, pass the gated-flop, SLVT, scan enable and scan
-shift checks. The other cases run with the same top and must fail.
+shift checks, and together the spare reset check. The other cases run with
+the same top, or with the top named below, and must fail.
 
 .. list-table::
    :header-rows: 1
@@ -550,3 +582,7 @@ shift checks. The other cases run with the same top and must fail.
    * - ``rvu_lane_spares_chains_short.txt``
      - scan shift
      - the chain list of ``rvu_lane_spares.v`` leaves the spare flop out
+   * - ``rvu_top_spares_closed.v`` (top)
+     - spare reset
+     - the top's spare flop takes the clock of a gate whose enable comes
+       from a flop that holds its own state, so no edge reaches it in reset

@@ -573,11 +573,44 @@ builder stops on a ``dont_touch`` sink. With a tied data input their only
 timed path is the scan link from their output, which repair may buffer like
 any other.
 
-A spare flop's clock input joins the leaf clock net of the unit's flop
-nearest its group before the tree is built. The tree builder then balances
-it with the registers beside it (within 1 ps of its leaf's mean at SS), so a
-metal-only change finds a flop already on a balanced clock behind the gate of
-the stage that it serves. The spare clock gate's clock input is tied low like
+The three flops of a group take up to three clocks of their unit, so that a
+change finds flops on the stages that it is likely to touch. Before the tree
+is built, each flop's clock input joins the clock net of one of the unit's
+registers within 15 um of the group (``spare_clock_reach``), so that the
+tree builder hangs it on a leaf beside that register: first the nearest such
+clock of each clock domain that the unit has, then the nearest ones not yet
+taken, and with fewer clocks than flops the list repeats. Where no clock of
+the unit lies within reach, the nearest one serves all three flops. A bank
+group of the partition thus takes ``p2_clk`` and ``p3_clk``, an ALU group
+``p4_clk``, ``p5_clk`` and ``p6_clk``, and at the top the AHB bridge's
+group beside the AHB slave takes the root of the fabric clock ``hclk`` and
+two of the slave's gates, while its group beside the bridge core takes the
+core clock ``clk`` (the slave's nearest register lies 35 um from it). Each
+build's ``reports/spares.txt`` lists every group's clocks. Flops on clocks
+whose nearest register lay up to 218 um from their group, on a trial build,
+spread the top's register arrivals after the tree from 21 to 82 ps at SS.
+
+Only clocks that run during reset serve: the root of a clock port, and the
+output of every gate whose enable holds a reset term. The gates whose enable
+has none, at the top the gather result gate (``u_gather.u_result_gate``,
+which reset keeps closed so that ``res_data`` holds its last value), the
+segment table's gate, the bridge's holding, held and answer gates and the
+clamp banks' macro gates, are listed in ``spare_closed_gates`` of the level's
+settings and passed over. A spare flop is then set by the reset sequence to
+the value of its tied data input, like the registers of its stage, and the
+sign-off equivalence check matches it to a constant. A flop behind a gate
+that reset leaves closed keeps its power-up state: in release 1.3 the check
+left undecided the two such flops whose outputs reach the scan input of a
+register that the synthesized netlist also has (design review, row 31). ``make spare-cells`` simulates the final
+netlists of both levels in four states through the specification's shortest
+reset and fails if a spare flop is not clocked or is left unknown. A change
+that needs a flop behind such a gate moves the flop's clock pin in metal to
+a leaf of that gate, and must then show that nothing compared sees the flop
+before its first load.
+
+The tree builder balances each spare flop with the registers of its leaf, so
+a metal-only change finds a flop already on a balanced clock behind the gate
+of the stage that it serves. The spare clock gate's clock input is tied low like
 its other inputs. Clocked from its unit's nearest gate's clock, the eleven
 spare gates of the partition added 31 hold buffers at the tree stage, since
 they load the root, and the top's 15 added 162, since they regroup the hubs.
@@ -588,8 +621,11 @@ then clock some 85 ps (SS) and 45 ps (FF) ahead of their former leaf, so the
 change must time them and give their scan link hold delay (design review,
 row 24).
 
-The spare flops cost clock power only while the gate of their stage passes
-edges, one SDFHx1 clock pin each (33 in the partition, 45 at the top). The
+The spare flops cost clock power while their clock passes edges, one SDFHx1
+clock pin each (33 in the partition, 45 at the top): those behind a gate
+only while it is open, and the nine at the top on the root of ``clk``
+(groups ``clamp1``, ``gather1`` and ``bridge1``, with no gate of their unit
+within reach) on every edge. The
 gated-flop share leaves them out (:doc:`signoff_scripts`), since they gate
 nothing.
 
@@ -782,20 +818,25 @@ maximum and a minimum output delay on every request pin of every partition,
 referred to the partition's clock pin, so that the top's repairs take the
 partition's mean clock arrival plus the pin's budget as the required time.
 That mean is the arrival at the clock pin, midway between early and late,
-plus the partition's mean register latency from its clock pin, which the
-partition's timing view of each corner writes beside its Liberty file
-(``rvu_lane_SS.latency``: 246.1 ps at SS and 152.2 ps at FF for the
-partition of ``e2627ad`` and ``6a8e9fc``, which is the same). OpenSTA takes the reference pin's late arrival for
-setup and its early one for hold, and the delays allow for both. The setup
-side keeps 10 ps inside the budget (``budget_margin``), for the wires that
-change after the last repair and because the view measures the latency with
-an ideal edge at the clock pin: flat, with the top's edge, the same
-registers read their mean 5 to 6 ps later at SS and about 1 ps later at FF
-(design review, row 26). The hold side takes the margins of the hold
-repairs, and the repairs' own setup margin comes on top of the budget margin
-(row 28). The clock, ``scan_en`` (held by
-case analysis) and the scan inputs are left out, although only setup is cut
-from the scan inputs (row 27). These delays
+plus the partition's mean register latency from its clock pin. The
+partition's timing view of each corner writes that latency beside its Liberty
+file for transitions of 0 to 80 ps at the clock pin (``rvu_lane_SS.latency``:
+246.1 ps with an ideal edge and 254.8 ps at 30 ps at SS, 152.2 and 156.9 ps
+at FF, for the partition of release 1.3), and the top takes it at the late
+rising transition that its own tree gives each partition's clock pin at SS
+and the early one at FF (design review, row 26). OpenSTA takes the reference
+pin's late arrival for setup and its early one for hold, and applies the
+top's clock uncertainty, which the delays take from ``rvu_top_func.sdc``;
+``make budget-constraints`` fails if it differs from the partition's (row
+30). The setup side keeps 10 ps inside the budget (``budget_margin``), for
+the wires that change after the last repair. The repairs add their own
+setup margin on these endpoints as on every other, so the tree stage and
+global routing work each request to 50 ps inside its budget (40 ps
+``setup_margin``) and the routed repair's SLVT swaps take the requests
+within 30 ps of it (20 ps ``eco_setup_margin``, row 28). The hold side takes
+the margins of the hold repairs. The scan inputs take the hold side alone,
+for their earliest budget, since functional mode cuts setup from them (row
+27); the clock and ``scan_en`` (held by case analysis) take none. These delays
 bind in the flow only: sign-off still times the partitions by their views,
 and the flat timing script judges the budgets.
 

@@ -41,12 +41,22 @@ write_timing_model -library_name ${level}_$view -cell_name $level $build_dir/${l
 # request paths to them from it (flow/budgets.tcl). Macros are left out, as
 # at_mean_arrival leaves them out. It is measured after the model is written,
 # since a timing update ahead of write_timing_model changed the model's
-# clock-to-output arcs by some 14 ps.
-set latency [mean_clock_arrival clk]
+# clock-to-output arcs by some 14 ps. The tree's first buffer is slower on a
+# slower edge, so the arrival is written for a range of transitions at the
+# clock pin, and the top takes it at the edge that its own tree gives the pin
+# (about 25 ps at SS and 14 ps at FF in release 1.3, where the ideal edge of
+# the view read 7.7 and 2.4 ps early).
+set latency_edges {0 10 20 30 40 60 80}
 set stream [open $build_dir/${level}_$view.latency w]
-puts $stream [format %.1f $latency]
+puts $stream "# Mean clock arrival at the registers of $level at $view from its clock pin (ps),"
+puts $stream "# by the transition at the pin (ps); written by flow/abstract.tcl"
+foreach edge $latency_edges {
+  set_input_transition $edge [get_ports clk]
+  set latency [mean_clock_arrival clk]
+  puts $stream [format "%5.1f %7.1f" $edge $latency]
+  puts [format "mean clock arrival at the registers %.1f ps with a %.0f ps edge at the clock pin" $latency $edge]
+}
 close $stream
-puts [format "mean clock arrival at the registers %.1f ps" $latency]
 
 # Give every data input the slowest edge as its transition limit
 # The limit holds the top's repair and sign-off to the edge of the views.

@@ -78,6 +78,69 @@ proc port_budget {port direction side} {
   return $found
 }
 
+# Read the clock uncertainty of clk from a level's constraints
+# Returns {setup hold}; a file that lacks either side stops the run.
+proc read_clock_uncertainty {sdc} {
+  if {![file isfile $sdc]} {
+    error "missing $sdc"
+  }
+  set stream [open $sdc]
+  set text [read $stream]
+  close $stream
+  foreach side {setup hold} {
+    set found($side) ""
+    foreach line [split $text "\n"] {
+      if {[regexp {^set_clock_uncertainty -(setup|hold) ([0-9.]+) \[get_clocks \{?([^\]\}]+)\}?\]$} [string trim $line] -> line_side value clocks] &&
+          $line_side eq $side} {
+        if {"clk" in $clocks} {
+          set found($side) $value
+        }
+      }
+    }
+    if {$found($side) eq ""} {
+      error "$sdc gives clk no $side uncertainty"
+    }
+  }
+  return [list $found(setup) $found(hold)]
+}
+
+# Return a partition's mean register latency at one corner for the clock edge at its pin
+# flow/abstract.tcl measures it, alone in the corner's session, for a range
+# of transitions at the partition's clock pin; between two of them the
+# latency is interpolated, and an edge outside the range stops the run.
+proc partition_latency {module corner edge} {
+  set latency_file build/$module/${module}_$corner.latency
+  if {![file isfile $latency_file]} {
+    error "missing $latency_file"
+  }
+  set stream [open $latency_file]
+  set points {}
+  foreach line [split [read $stream] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    if {[llength $line] != 2 || ![string is double -strict [lindex $line 0]] || ![string is double -strict [lindex $line 1]]} {
+      close $stream
+      error "$latency_file: cannot read '$line'"
+    }
+    lappend points $line
+  }
+  close $stream
+  if {[llength $points] < 2} {
+    error "$latency_file holds [llength $points] points, two or more needed"
+  }
+  set points [lsort -real -index 0 $points]
+  for {set index 1} {$index < [llength $points]} {incr index} {
+    lassign [lindex $points [expr {$index - 1}]] low_edge low_latency
+    lassign [lindex $points $index] high_edge high_latency
+    if {$edge >= $low_edge && $edge <= $high_edge} {
+      return [expr {$low_latency + ($high_latency - $low_latency) * ($edge - $low_edge) / ($high_edge - $low_edge)}]
+    }
+  }
+  error "$latency_file: the edge of [format %.1f $edge] ps at the clock pin lies outside [lindex $points 0 0] to [lindex $points end 0] ps"
+}
+
 # Hold the top's request paths to the partitions' budgets
 # The top times a partition through its view, whose setup and hold checks
 # come from the partition's own paths, so a request may reach a pin later or
@@ -87,21 +150,25 @@ proc port_budget {port direction side} {
 # partition's mean clock arrival plus the pin's budget:
 #   mean clock arrival = mid (early and late) clock arrival at the clock pin
 #                        + the partition's mean register latency from its
-#                        clock pin, written with its view of the corner
+#                        clock pin, at the edge that the top gives the pin
 # OpenSTA takes the reference pin's late arrival for setup and its early one
-# for hold, so that
+# for hold, and the top's own clock uncertainty, so that
 #   setup (SS): required = period + late - setup uncertainty - output delay
 #               output delay = period + (late - mid) - setup uncertainty
 #                              - latency - budget + margin
 #   hold (FF):  required = early + hold uncertainty - output delay
 #               output delay = (early - mid) + hold uncertainty - latency
 #                              - budget
-# The setup side takes the level's budget_margin; the hold side takes the
-# hold margins of the repairs. The clock and the scan pins are left out:
-# functional mode holds scan_en by case analysis and cuts setup from the scan
-# inputs. The delays bind in the flow's repairs only; sign-off times the
-# partitions by their views, and flat timing (scripts/flat_timing.sh) judges
-# the budgets. Call it after read_sdc once the tree is built.
+# SS and FF are the specification's setup and hold corners for the budgets.
+# The edge at the pin is its late rising transition for SS and its early one
+# for FF. The setup side takes the level's budget_margin, and the repairs add
+# their own setup margin on top (flow/settings/rvu_top.tcl); the hold side
+# takes the hold margins of the repairs. The scan inputs take the hold side
+# alone, since functional mode cuts setup from them; the clock and scan
+# enable take none. The delays bind in the flow's repairs only; sign-off
+# times the partitions by their views, and flat timing
+# (scripts/flat_timing.sh) judges the budgets. Call it after read_sdc once
+# the tree is built.
 proc constrain_partition_budgets {} {
   global black_boxes
   if {![llength $black_boxes]} {
@@ -111,22 +178,11 @@ proc constrain_partition_budgets {} {
     error "the partition budgets count from the built tree"
   }
   set margin $::budget_margin
-  read_partition_budgets flow/sdc/rvu_lane_func.sdc
+  lassign [read_clock_uncertainty flow/sdc/${::level}_func.sdc] setup_uncertainty hold_uncertainty
   sta::worst_slack_cmd max
   set period [get_property [get_clocks clk] period]
   foreach module $black_boxes {
-    foreach corner {SS FF} {
-      set latency_file build/$module/${module}_$corner.latency
-      if {![file isfile $latency_file]} {
-        error "missing $latency_file"
-      }
-      set stream [open $latency_file]
-      set latency($corner) [string trim [read $stream]]
-      close $stream
-      if {![string is double -strict $latency($corner)]} {
-        error "$latency_file holds no latency: '$latency($corner)'"
-      }
-    }
+    read_partition_budgets flow/sdc/${module}_func.sdc
     foreach cell [get_cells -filter "ref_name == $module" *] {
       set name [get_full_name $cell]
       set clock_pin [get_pins $name/clk]
@@ -134,32 +190,39 @@ proc constrain_partition_budgets {} {
       set mids [::clock_arrival::at_vertex $vertex rise]
       set lates [::clock_arrival::edges $vertex rise max]
       set earlies [::clock_arrival::edges $vertex rise min]
+      set edge(SS) [get_property $clock_pin slew_max_rise]
+      set edge(FF) [get_property $clock_pin slew_min_rise]
       foreach corner {SS FF} {
         if {![dict exists $mids clk $corner] || ![dict exists $lates [list clk $corner rise]] ||
             ![dict exists $earlies [list clk $corner rise]]} {
           error "$name/clk has no clock arrival at $corner"
         }
         set mid($corner) [sta::time_sta_ui [dict get $mids clk $corner]]
+        set latency($corner) [partition_latency $module $corner $edge($corner)]
       }
       set late [sta::time_sta_ui [dict get $lates {clk SS rise}]]
       set early [sta::time_sta_ui [dict get $earlies {clk FF rise}]]
       set constrained {}
       foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
         set port [get_property $pin lib_pin_name]
-        if {$port in {clk scan_en} || [string match scan_in* $port]} {
+        if {$port in {clk scan_en}} {
+          continue
+        }
+        set earliest [port_budget $port input min]
+        set_output_delay -clock clk -reference_pin $clock_pin -min \
+          [expr {$early - $mid(FF) + $hold_uncertainty - $latency(FF) - $earliest}] $pin
+        if {[string match scan_in* $port]} {
+          dict lappend constrained "-/$earliest" $port
           continue
         }
         set latest [port_budget $port input max]
-        set earliest [port_budget $port input min]
         set_output_delay -clock clk -reference_pin $clock_pin -max \
-          [expr {$period + $late - $mid(SS) - $::lane_uncertainty(setup) - $latency(SS) - $latest + $margin}] $pin
-        set_output_delay -clock clk -reference_pin $clock_pin -min \
-          [expr {$early - $mid(FF) + $::lane_uncertainty(hold) - $latency(FF) - $earliest}] $pin
+          [expr {$period + $late - $mid(SS) - $setup_uncertainty - $latency(SS) - $latest + $margin}] $pin
         dict lappend constrained "$latest/$earliest" $port
       }
       dict for {budgets ports} $constrained {
-        puts [format "%s: %3d request pins held to %s ps from the mean clock arrival, SS %.1f + %.1f, FF %.1f + %.1f ps" \
-          $name [llength $ports] $budgets $mid(SS) $latency(SS) $mid(FF) $latency(FF)]
+        puts [format "%s: %3d request pins held to %s ps from the mean clock arrival, SS %.1f + %.1f (edge %.1f), FF %.1f + %.1f (edge %.1f) ps" \
+          $name [llength $ports] $budgets $mid(SS) $latency(SS) $edge(SS) $mid(FF) $latency(FF) $edge(FF)]
       }
     }
   }

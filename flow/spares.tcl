@@ -238,12 +238,157 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Trace a clock net back to the port that it comes from
+# Clock gates pass their CLK pin's clock, buffers and inverters their input.
+proc clock_root {net} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+      continue
+    }
+    set inputs [lmap iterm [$driver getITerms] {expr {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" ? [$iterm getNet] : [continue]}}]
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [lindex $inputs 0]
+  }
+  return ""
+}
+
+# Name the clock gate that drives a net, or nothing for a net of the root
+proc clock_gate_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return ""
+}
+
+# Collect the clocks that each unit's flops may take
+# A clock counts if it runs during reset: the root net of a clock port, or the
+# output of one of the unit's clock gates whose enable holds a reset term
+# (every gate but those of spare_closed_gates). A spare flop on a clock that
+# reset leaves closed keeps its power-up state, and the sign-off equivalence
+# check can't match it to a constant.
+set unit_clocks {}
+dict for {unit registers} $unit_registers {
+  set clocks {}
+  foreach inst $registers {
+    if {[string match ICG* [[$inst getMaster] getName]] || [string match $synchronizer_first_stage [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set gate [clock_gate_of $net]
+    if {$gate ne "" && [llength [lmap pattern $spare_closed_gates {expr {[string match $pattern $gate] ? 1 : [continue]}}]]} {
+      continue
+    }
+    set root [clock_root $net]
+    if {$root eq ""} {
+      utl::error FLW 32 "spares: the clock net [$net getName] of [$inst getName] leads to no clock port"
+    }
+    dict lappend clocks [$net getName] [list $inst $root]
+  }
+  if {![dict size $clocks]} {
+    utl::error FLW 32 "spares: no register of $unit has a clock that runs during reset"
+  }
+  dict set unit_clocks $unit $clocks
+}
+
+# Choose the clocks of a group's flops
+# A gate's clock serves a group if one of the unit's registers on it lies
+# within spare_clock_reach of the group, so that the flop joins a leaf beside
+# it. The root net of a clock port serves only where no gate's clock does,
+# since the root's ungated branch is balanced against every gate: with spare
+# flops on the root of clk at four more places than in release 1.3, that
+# branch read 20 ps earlier at global routing and the top took 209 more hold
+# buffers. Where nothing lies within reach, the nearest clock serves alone.
+# The first flops take the nearest serving clock of each domain that the unit
+# has, the next ones the nearest serving clocks not yet taken, and with fewer
+# clocks than flops the list repeats. Each choice is {net register}.
+proc group_clocks {unit spot count} {
+  lassign $spot x y
+  set nearest {}
+  dict for {net members} [dict get $::unit_clocks $unit] {
+    set best ""
+    foreach member $members {
+      lassign $member inst root
+      lassign [centre $inst] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best [list $net [$inst getName] $root]
+        set best_distance $distance
+      }
+    }
+    lappend nearest [list $best_distance {*}$best]
+  }
+  set nearest [lsort -real -index 0 [lsort -index 1 $nearest]]
+  set serving {}
+  foreach gated {1 0} {
+    foreach choice $nearest {
+      lassign $choice distance net register root
+      if {$distance <= $::spare_clock_reach && ([clock_gate_of [$::block findNet $net]] ne "") == $gated} {
+        lappend serving $choice
+      }
+    }
+    if {[llength $serving]} {
+      break
+    }
+  }
+  if {![llength $serving]} {
+    set serving [lrange $nearest 0 0]
+  }
+  set nearest $serving
+  set chosen {}
+  set domains {}
+  foreach choice $nearest {
+    lassign $choice distance net register root
+    if {$root ni $domains} {
+      lappend domains $root
+      lappend chosen [list $net $register]
+    }
+  }
+  foreach choice $nearest {
+    lassign $choice distance net register root
+    if {[list $net $register] ni $chosen} {
+      lappend chosen [list $net $register]
+    }
+  }
+  set result {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend result [lindex $chosen [expr {$index % [llength $chosen]}]]
+  }
+  return $result
+}
+foreach {short master_name count} $spare_mix {
+  if {$short eq "sdfh"} {
+    set spare_flops_per_group $count
+  }
+}
+
 # Pick each group's spot and clocks
-# A group takes the nearest bin with room for it at most spare_fill full,
-# and its flops the leaf clock of the unit's flop nearest that bin. Its clock
-# gate takes the clock of the unit's nearest gate, or of the level's nearest
-# where the unit has none. With spare_gate_clock set to tie, its clock input
-# is tied low like the others instead.
+# A group takes the nearest bin with room for it at most spare_fill full, and
+# its flops the clocks chosen above around that bin. Its clock gate takes the
+# clock of the unit's nearest gate, or of the level's nearest where the unit
+# has none. With spare_gate_clock set to tie, its clock input is tied low like
+# the others instead.
 set groups {}
 dict for {unit registers} $unit_registers {
   set count [lindex [dict get $spare_units $unit] 0]
@@ -287,10 +432,11 @@ dict for {unit registers} $unit_registers {
     if {$gate eq ""} {
       set gate [nearest $spot $all_gates 1]
     }
-    lappend groups [list $unit$index $unit $spot [$flop getName] [[$flop findITerm CLK] getNet] \
+    set clocks [group_clocks $unit $spot $spare_flops_per_group]
+    lappend groups [list $unit$index $unit $spot $clocks \
       [expr {$fence_boxes ne "" ? $fence : "NULL"}] [[$gate findITerm CLK] getNet] [$gate getName]]
-    puts [format "group %s%d: %d registers around (%.1f, %.1f), placed at (%.1f, %.1f), clock of %s" \
-      $unit $index [llength $members] $centre_x $centre_y {*}$spot [$flop getName]]
+    puts [format "group %s%d: %d registers around (%.1f, %.1f), placed at (%.1f, %.1f), flop clocks %s" \
+      $unit $index [llength $members] $centre_x $centre_y {*}$spot [join [lmap clock $clocks {lindex $clock 0}] ", "]]
     incr index
   }
 }
@@ -300,7 +446,7 @@ dict for {unit registers} $unit_registers {
 # for the scan stage, which puts them on the chains.
 set spare_insts {}
 foreach group $groups {
-  lassign $group name unit spot flop_name clock fence gate_clock gate_name
+  lassign $group name unit spot clocks fence gate_clock gate_name
   lassign $spot x y
   set location [list [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
   set low [odb::dbInst_create $block [$db findMaster $tie_low_cell] spare_${name}_tielo]
@@ -318,7 +464,7 @@ foreach group $groups {
         }
         if {$pin eq "CLK"} {
           if {![string match ICG* $master_name]} {
-            $iterm connect $clock
+            $iterm connect [$block findNet [lindex $clocks $index 0]]
           } elseif {$spare_gate_clock eq "tie"} {
             $iterm connect $low_net
           } else {
@@ -394,10 +540,10 @@ puts $report [format "%-44s %8.2f" "utilization before (%)" $utilization_before]
 puts $report [format "%-44s %8.2f" "utilization after (%)" $utilization_after]
 
 # List the groups where they landed
-puts $report [format "\n%-12s %-8s %8s %8s  %s" group unit x y "flop clock (from), gate clock (from)"]
+puts $report [format "\n%-12s %-8s %8s %8s  %s" group unit x y "flop clocks (from), gate clock (from)"]
 set group_centres {}
 foreach group $groups {
-  lassign $group name unit spot flop_name clock fence gate_clock gate_name
+  lassign $group name unit spot clocks fence gate_clock gate_name
   set xs {}
   set ys {}
   foreach inst $spare_insts {
@@ -411,8 +557,8 @@ foreach group $groups {
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   lappend group_centres [list $x $y]
   set gate_source [expr {$spare_gate_clock eq "tie" ? "tied low" : "[$gate_clock getName] ($gate_name)"}]
-  puts $report [format "%-12s %-8s %8.1f %8.1f  %s (%s), %s" $name $unit $x $y \
-    [$clock getName] $flop_name $gate_source]
+  puts $report [format "%-12s %-8s %8.1f %8.1f  %s, %s" $name $unit $x $y \
+    [join [lmap clock $clocks {format "%s (%s)" {*}$clock}] ", "] $gate_source]
 }
 
 # Measure the reach of each unit's registers to the nearest group

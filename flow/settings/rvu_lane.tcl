@@ -59,6 +59,14 @@ set spare_units {
 }
 # A group lands in the nearest 4.32 um bin that it leaves at most 75% full.
 set spare_bin 4.32
+# Clock gates whose enable holds no reset term in the RTL: every gate of the
+# partition has one, so the list is empty (flow/spares.tcl).
+set spare_closed_gates {}
+# A group's flops take the clocks of the unit's registers within 15 um of it
+# (flow/spares.tcl), so that each joins a leaf beside it. Flops on clocks
+# whose nearest register lay up to 218 um away spread the top's register
+# arrivals at the tree stage from 21 to 82 ps at SS.
+set spare_clock_reach 15
 # The spare clock gates have their clock input tied low (tie), not taken from
 # the nearest gate's clock (gate). Clocked, their extra loads on the root and
 # the regrouped hubs cost 31 hold buffers at the partition's tree stage and

@@ -78,6 +78,23 @@ set spare_units {
 # The rows here are 76% full after placement, so a group may fill its
 # 4.32 um bin to 90%.
 set spare_bin 4.32
+# Clock gates whose enable holds no reset term in the RTL, so that reset may
+# leave them closed: no spare flop takes their clocks (flow/spares.tcl), and
+# make spare-cells simulates the reset to show that every spare flop is
+# clocked. The clamp banks' gates clock only their macros.
+set spare_closed_gates {
+  u_gather.u_result_gate.u_icg
+  u_translate.u_table_gate.u_icg
+  u_bridge_core.u_held_gate.u_icg
+  u_bridge_core.u_answer_gate.u_icg
+  u_ahb_slave.u_holding_gate.u_icg
+  u_clamp_counts.g_bank*
+}
+# A group's flops take the clocks of the unit's registers within 15 um of it
+# (flow/spares.tcl), so that each joins a leaf beside it. Flops on clocks
+# whose nearest register lay up to 218 um away spread the top's register
+# arrivals at the tree stage from 21 to 82 ps at SS.
+set spare_clock_reach 15
 # The spare clock gates have their clock input tied low (tie), not taken from
 # the nearest gate's clock (gate). Clocked, their extra loads on the root and
 # the regrouped hubs cost 31 hold buffers at the partition's tree stage and
@@ -137,9 +154,12 @@ set hub_buffer BUFx16f_ASAP7_75t_L
 # the 300 ps of setup that their address and data paths keep.
 set macros_on_gates 0
 set macro_advance 40
-# The request paths are held to the partition's budgets 10 ps inside them, for
-# the view's mean clock arrival against the flat one and for the wires that
-# change after the last repair (flow/budgets.tcl).
+# The request paths are held to the partition's budgets 10 ps inside them,
+# for the wires that change after the last repair (flow/budgets.tcl). The
+# repairs add their own setup margin on these endpoints as on every other:
+# the tree stage and global routing work each request to 50 ps inside its
+# budget (setup_margin), and the routed repair's SLVT swaps take the requests
+# within 30 ps of it (eco_setup_margin).
 set budget_margin 10
 set setup_margin 40
 set hold_margin 10

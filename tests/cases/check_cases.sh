@@ -56,6 +56,12 @@ expect scan_spare_left_out FAIL "the chains hold 39 flops of 40" \
   python3 scripts/scan_shift.py --level rvu_lane --lane $cases/rvu_lane_spares.v \
   --lane-chains $cases/rvu_lane_spares_chains_short.txt --out "$out/scan"
 
+# Spare flops through reset: one on a gate that reset leaves unknown
+expect spare_reset PASS "all 5 spare flops are clocked in reset" \
+  python3 scripts/spare_reset.py --lane $cases/rvu_lane_spares.v $top --out "$out/spare_reset"
+expect spare_reset_closed_gate FAIL "not set by reset: spare_gather1_sdfh_0 (0 clock edges in reset, QN x)" \
+  python3 scripts/spare_reset.py --lane $cases/rvu_lane_spares.v --top $cases/rvu_top_spares_closed.v --out "$out/spare_reset"
+
 # Partition budgets as the top's flow and flat timing read them
 expect budgets_read PASS "22 port delays, 760 ps latest for req_addr" \
   env BUDGET_SDC=flow/sdc/rvu_lane_func.sdc openroad -no_init -exit $cases/read_budgets.tcl
