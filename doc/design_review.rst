@@ -535,3 +535,43 @@ rows below failed.
        specification's setup and hold corners of the budgets.
      - ``make budget-constraints`` (uncertainties of both levels; seen to
        fail with a partition SDC of another setup uncertainty)
+
+Sign-off of the top with its spare cells
+----------------------------------------
+
+Release 1.3's top was left open on the equivalence check, and the cause was
+found on the final top database of its clean run (run record "Spare flops
+through reset").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 31
+     - The spare plan gave group ``gather3`` the clock of
+       ``res_data[134]_reg``, the nearest register of the gather unit, which
+       is ``u_gather.result_clk``. Its gate's enable is ``t4_packet`` alone,
+       and reset keeps it closed so that ``res_data`` holds its last value.
+       The group's three flops therefore see no clock edge in reset and keep
+       their power-up state (four-state simulation of the final netlists:
+       0 edges, against 2 to 40 for the 174 other spare flops). The
+       sign-off equivalence check left the two of them whose outputs reach
+       the scan inputs of ``res_data[165]_reg`` and ``res_data[145]_reg``
+       undecided, and the top's sign-off open. Release 1.3's pending row
+       blamed the check's limit of 1,000 conflicts, which nothing showed.
+     - high
+     - fixed in the flow. ``flow/spares.tcl`` gives spare flops only clocks
+       that run during reset, passing over the gates of
+       ``spare_closed_gates`` (the top's gates whose enable has no reset
+       term); no sign-off entry for spares was added. ``make spare-cells``
+       runs ``scripts/spare_reset.py``, which fails if a spare flop of
+       either level is not clocked in reset or ends it unknown, and the
+       pending row was withdrawn.
+     - ``make spare-cells`` (seen to fail on the release 1.3 netlists and
+       on ``tests/cases/rvu_top_spares_closed.v`` in ``make ci-cases``);
+       the top's sign-off ``equiv`` on the clean run of release 1.4

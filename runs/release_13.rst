@@ -69,6 +69,10 @@ Verdicts
    OPEN  equiv        5 of 6 items passed, 58 s
    SIGNOFF OPEN rvu_top (not signed off): 28 passed; open: equiv; not applicable: frozen, antenna, rebuilt, faults, record
 
+(The cause given below for the undecided flops was not shown and is
+withdrawn: the run record "Spare flops through reset" finds that reset
+leaves those flops unclocked, and release 1.4 fixes it in the flow.)
+
 The equivalence step of the sign-off command runs ABC with a fixed limit of
 1,000 conflicts (``&fraig -x -C 1000; &sat -a -z -C 1000``, from the check's
 ``abc.log``), and leaves the next state of two of the 45 spare flops of the
