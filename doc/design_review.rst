@@ -575,3 +575,21 @@ through reset").
      - ``make spare-cells`` (seen to fail on the release 1.3 netlists and
        on ``tests/cases/rvu_top_spares_closed.v`` in ``make ci-cases``);
        the top's sign-off ``equiv`` on the clean run of release 1.4
+   * - 32
+     - A bench run of the strict build (run record "Strict bounds bench")
+       wrote segment table entries with the write's bubbles 2, 3, 4 and 6
+       cycles apart under traffic of the entry's tenant. With 2 or 3 cycles
+       the design writes the merged row at a later bubble, so packets after
+       the second bubble still see the old entry; with 4 or more they see
+       the new one. The base RTL does the same with a size change in place
+       of bit 21 (passes with 4 to 9 cycles, fails with 2 and 3). The
+       interface document said only that the write takes two bubbles, and
+       the locked bench spaces them widely, so no base test saw it.
+     - medium
+     - stated. The RTL is frozen, and the merge needs the row read three
+       cycles earlier, so the interface document (Ordering) now says that
+       the second bubble is the first that comes four or more cycles after
+       the first. The locked model and bench are unchanged; the strict
+       build's model patch is to follow the stated rule.
+     - strict bench ``test=strict`` (bubbles 2, 3, 4 and 6 cycles apart);
+       no base test covers it

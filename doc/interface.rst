@@ -453,8 +453,11 @@ and precedes every packet taken after E. This holds for a lane word, a
 segment table entry and a clamp count alike.
 
 A segment table write takes two bubbles: it reads the table row in the first
-and writes the merged row in the second. Packets taken between the two bubbles
-see the old entry, and packets after the second see the new one.
+and writes the merged row in the second, which is the first bubble that comes
+four or more cycles after the first, once the row has been read and merged. A
+bubble two or three cycles after the first does not serve as the second.
+Packets taken between the two bubbles see the old entry, and packets after
+the second see the new one.
 
 AHB-Lite slave
 --------------
