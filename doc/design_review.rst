@@ -590,6 +590,6 @@ through reset").
        cycles earlier, so the interface document (Ordering) now says that
        the second bubble is the first that comes four or more cycles after
        the first. The locked model and bench are unchanged; the strict
-       build's model patch is to follow the stated rule.
+       build's bench patch follows the stated rule.
      - strict bench ``test=strict`` (bubbles 2, 3, 4 and 6 cycles apart);
        no base test covers it
