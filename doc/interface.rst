@@ -214,8 +214,9 @@ last value while ``res_valid`` is 0.
    * - 2
      - executed, predicate false; the word is unchanged
    * - 3
-     - refused: the segment has size 0, or the permission is missing; the
-       word is unchanged and no clamp is counted
+     - refused: the segment has size 0, or the permission is missing, or in
+       the strict build bit 21 of the entry is 1 and the index is at or
+       above the size; the word is unchanged and no clamp is counted
 
 Address translation
 -------------------
@@ -241,8 +242,12 @@ The segment table holds one 32-bit entry for each tenant and lane.
    * - write permission
      - 20
      - needed by functions 1 to 15
+   * - strict bounds
+     - 21
+     - in the strict build, refuse an index at or above the size (below);
+       in the base build a spare bit, stored and read back with no effect
    * - spare
-     - 31:21
+     - 31:22
      - stored and read back; no effect
 
 For a lane operation with index i and an entry with size s and base b:
@@ -257,6 +262,37 @@ For a lane operation with index i and an entry with size s and base b:
 The clamp counts of one tenant are updated once for each packet, with every
 lane that clamps counted. Consecutive packets of one tenant each add their own
 clamps; none is lost, at any distance.
+
+Strict bounds
+~~~~~~~~~~~~~
+
+The top comes in two builds. The base build (release 1.4) behaves as above
+whatever bit 21 of an entry holds. The strict build (``rvu_top_strict``,
+release 1.5, a metal-only change of the base top) gives bit 21 a function,
+so that software can have an out-of-range index refused instead of clamped.
+In the strict build, step 2 above becomes:
+
+2. Otherwise, if i >= s and bit 21 of the entry is 1, the operation is
+   refused with status 3. The word is unchanged, nothing is sent to the
+   partition for that lane, and no clamp is counted for it.
+3. Otherwise, if i >= s, the index is clamped to s - 1 and the clamp count is
+   incremented, as in the base build.
+
+With bit 21 at 0 an operation behaves exactly as in the base build. Size 0
+and a missing permission refuse the operation whatever bit 21 holds. Bit 21
+acts on each lane alone: the other lanes of the same packet are executed or
+clamped as their own entries say, and their clamps are counted once for the
+packet as before. An AHB access to a lane array does not use the segment
+table and is unaffected. Bit 21 is written and read back over AHB like the
+other bits of an entry.
+
+A packet is judged with the entry that it reads from the table, so bit 21
+follows the ordering of segment table writes (see `Ordering`_). A write
+that sets bit 21 applies to the packets taken after its second bubble. A
+packet of that tenant taken before the first bubble or between the two is
+clamped as with bit 21 at 0, and its clamp is counted, even when it reaches
+the partition after the write has completed. A write that clears bit 21
+applies in the same way.
 
 Function table
 --------------
