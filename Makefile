@@ -281,3 +281,4 @@ clean:
 	rm -rf $(LANE) $(TOP)
 include tests/ci.mk
 include flow/views.mk
+include eco/eco.mk
