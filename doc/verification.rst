@@ -75,6 +75,37 @@ watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
 The partition is tested where it stands, as ``dut.u_lane0`` of this bench.
 
+Strict build
+~~~~~~~~~~~~
+
+The model and the bench of the strict build are patches in ``eco/``, since
+the files of the base build stay frozen. ``make eco-sources`` copies
+``rtl/`` and ``tests/`` to ``build/eco`` and applies every patch of ``eco/``
+whose files are there. ``signoff/rvu_top_strict.toml`` then runs the bench
+from that copy through ``design_strict.json``. The patched model refuses an
+operation whose entry has bit 21 set and whose index is at or above the size,
+and it judges each packet with the entry that the packet reads. The patched
+bench keeps bit 21 clear in its common segment setup, so that the other runs
+judge the base translation. Because a bench has twelve runs at most, the run
+``strict`` takes the place of the second ``ahb`` seed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - What it checks
+   * - ``strict``
+     - on every lane, indices of size - 1, size and 1,023 with bit 21 set and
+       clear over sizes 1 to 1,023, the last word of each segment read back;
+       size 0 and a missing permission with bit 21 set; packets in which one
+       lane is refused by bit 21 while the others clamp, with the clamp
+       counts read back; bit 21 read back over AHB; AHB access to the lane
+       words of a strict segment; random traffic over strict and plain
+       segments; bit 21 set and cleared under traffic of its tenant, with
+       the two bubbles of the write 2, 3, 4 and 6 cycles apart and packets
+       between them
+
 Activity bench
 --------------
 

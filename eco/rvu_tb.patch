@@ -28,7 +28,7 @@
        bus_wait(x);
        cycles(ARRIVAL_MARGIN + 2);
        bubble(1);
-@@ -2898,6 +2905,358 @@
+@@ -2898,6 +2905,374 @@
        end
      endtask
  
@@ -40,7 +40,7 @@
 +      end
 +    endtask
 +
-+    // Packet whose every lane writes past the size of its segment
++    // Packet with every lane past the size of its segment
 +    function automatic packet_t past_size_packet(int tenant);
 +      packet_t packet;
 +      int      size;
@@ -100,6 +100,32 @@
 +      end
 +    endtask
 +
++    // Write bit 21 of one entry under traffic of its tenant, with packets between the two bubbles
++    task automatic write_under_traffic(int tenant, int lane, bit strict_bounds, int between);
++      ahb_transfer x;
++      logic [31:0] entry;
++      entry = model.segment[tenant][lane];
++      entry[21] = strict_bounds;
++      traffic_kind = TRAFFIC_RANDOM;
++      cycles(10);
++      x = bus_issue(segment_address(tenant, lane), 1, entry);
++      bus_wait(x);
++      cycles(ARRIVAL_MARGIN + 2);
++      bubble(1);
++      for (int i = 0; i < between; i++) begin
++        send(past_size_packet(tenant));
++      end
++      bubble(1);
++      send(past_size_packet(tenant));
++      send(past_size_packet(tenant));
++      cycles(between + 20);
++      if (!x.applied) begin
++        fail($sformatf("segment write of tenant %0d lane %0d did not take its two bubbles", tenant, lane));
++      end
++      traffic_stop();
++      wait_results();
++    endtask
++
 +    // Strict bounds: bit 21 of a segment table entry
 +    task automatic run_strict();
 +      register_unit   sample;
@@ -118,7 +144,8 @@
 +      logic [31:0]    patterns [4];
 +      logic [63:0]    value;
 +      logic [15:0]    start;
-+      ahb_transfer    x;
++      int             spacings [4];
++      int             first_error;
 +
 +      // Model alone: refused past the size with bit 21, clamped without it
 +      note("model sanity");
@@ -174,9 +201,11 @@
 +          set_strict_segment(t, k, 200 + 16 * k, 16, 1, 1, k == t - 92);
 +        end
 +      end
-+      set_tenant(96, 250, 16, 1, 1);
 +      set_strict_tenant(98, 400, 8, 1, 1, 1);
-+      for (int t = 80; t <= 98; t++) begin
++      for (int t = 100; t < 116; t++) begin
++        set_tenant(t, 256 + 16 * (t - 100), 16, 1, 1);
++      end
++      for (int t = 80; t < 116; t++) begin
 +        set_clamps(t, 16'(100 * t), 16'(100 * t + 1), 16'(100 * t + 2), 16'(100 * t + 3));
 +      end
 +      bus_fence();
@@ -265,42 +294,6 @@
 +        end
 +      end
 +
-+      // Bit 21 written under traffic of its tenant, with packets between the two bubbles
-+      note("bit 21 written between packets of one tenant");
-+      traffic_setup(96, 1, 32, 0);
-+      traffic_lane_percent = 100;
-+      traffic_bubble_percent = 0;
-+      traffic_small_operands = 1;
-+      for (int round = 0; round < 8; round++) begin
-+        lane = round % 4;
-+        between = (round % 2 == 0) ? 1 : 5;
-+        traffic_kind = TRAFFIC_RANDOM;
-+        cycles(10);
-+        x = bus_issue(segment_address(96, lane), 1,
-+                      strict_segment_entry(250, 16, 1, 1, round < 4, 10'(random_below(1024))));
-+        bus_wait(x);
-+        cycles(ARRIVAL_MARGIN + 2);
-+        bubble(1);
-+        for (int i = 0; i < between; i++) begin
-+          send(past_size_packet(96));
-+        end
-+        bubble(1);
-+        send(past_size_packet(96));
-+        send(past_size_packet(96));
-+        cycles(between + 20);
-+        if (!x.applied) begin
-+          fail($sformatf("segment write of lane %0d did not take its two bubbles", lane));
-+        end
-+        traffic_stop();
-+        wait_results();
-+        check_clamps(96);
-+        if (round < 4) begin
-+          note($sformatf("lane %0d bit 21 set with %0d packets between the bubbles", lane, between));
-+        end else begin
-+          note($sformatf("lane %0d bit 21 cleared with %0d packets between the bubbles", lane, between));
-+        end
-+      end
-+
 +      // Bit 21 alone, every bit but bit 21, and both with the spare bits
 +      note("bit 21 read back over AHB");
 +      patterns = '{32'h0020_0000, 32'hFFDF_FFFF, 32'h5A5F_0C31, 32'hFFFF_FFFF};
@@ -363,7 +356,9 @@
 +      note("random traffic over strict and plain segments");
 +      traffic_tenants.delete();
 +      for (int t = 80; t <= 98; t++) begin
-+        traffic_tenants.push_back(t);
++        if (t != 96) begin
++          traffic_tenants.push_back(t);
++        end
 +      end
 +      traffic_codes.delete();
 +      for (int c = 0; c < 16; c++) begin
@@ -383,11 +378,32 @@
 +      foreach (traffic_tenants[i]) begin
 +        check_clamps(traffic_tenants[i]);
 +      end
++
++      // Bit 21 set and cleared under traffic of its tenant, with packets between the two bubbles
++      // Each round has a tenant, clamp counts and words of its own, so that a
++      // miss in one round does not spread to the next.
++      note("bit 21 written between packets of one tenant");
++      spacings = '{1, 2, 3, 5};
++      for (int round = 0; round < 16; round++) begin
++        tenant = 100 + round;
++        lane = round % 4;
++        between = spacings[round / 4];
++        first_error = errors;
++        traffic_setup(tenant, 1, 32, 0);
++        traffic_lane_percent = 100;
++        traffic_bubble_percent = 0;
++        traffic_small_operands = 1;
++        write_under_traffic(tenant, lane, 1, between);
++        write_under_traffic(tenant, lane, 0, between);
++        check_clamps(tenant);
++        note($sformatf("lane %0d set and cleared, bubbles %0d cycles apart, %0d mismatches", lane, between + 1,
++                       errors - first_error));
++      end
 +    endtask
    endclass
  
    bench_procedures bench = new();
-@@ -3162,6 +3521,7 @@
+@@ -3162,6 +3537,7 @@
        "resets_core": bench.run_resets_core();
        "resets_fabric": bench.run_resets_fabric();
        "resets_both": bench.run_resets_both();

@@ -297,3 +297,4 @@ placement. Hold, overflow and DRC columns stay empty until routing.
    rtl_freeze
    repeatability
    release_13
+   strict_bench
