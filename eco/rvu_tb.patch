@@ -1,6 +1,50 @@
 --- a/tests/bench/rvu_tb.sv
 +++ b/tests/bench/rvu_tb.sv
-@@ -1314,9 +1314,16 @@
+@@ -35,6 +35,7 @@
+   localparam int ARRIVAL_MARGIN = 40;
+   localparam int QUIET_READ_WAITS = 40;
+   localparam int RESULT_DELAY = 9;
++  localparam int SEGMENT_WRITE_SPACING = 4;
+   localparam int MAX_ERRORS = 40;
+   localparam real HCLK_PERIOD = 2.0;
+ 
+@@ -88,6 +89,7 @@
+     bit          applied;
+     int          bubbles_needed;
+     int          bubbles_seen;
++    longint      first_bubble_edge;
+     logic [31:0] expected_data;
+     logic [31:0] expected_mask;
+     bit          expected_known;
+@@ -134,6 +136,7 @@
+       applied = 0;
+       bubbles_needed = 1;
+       bubbles_seen = 0;
++      first_bubble_edge = 0;
+       expected_data = '0;
+       expected_mask = '0;
+       expected_known = 0;
+@@ -551,13 +554,18 @@
+         return;
+       end
+       if (x.bubbles_seen > 0) begin
+-        x.bubbles_seen++;
++        // Skip a bubble 2 or 3 cycles after the first of a segment table
++        // write, because the merged row is not ready to be written in it.
++        if (core_edge >= x.first_bubble_edge + SEGMENT_WRITE_SPACING) begin
++          x.bubbles_seen++;
++        end
+         if (x.bubbles_seen >= x.bubbles_needed) begin
+           retire_head();
+         end
+       end else if (core_edge >= x.push_edge + ARRIVAL_MARGIN
+                    && (x.write || core_edge >= last_entry_edge + ARRIVAL_MARGIN)) begin
+         x.bubbles_seen = 1;
++        x.first_bubble_edge = core_edge;
+         if (x.bubbles_needed == 1) begin
+           retire_head();
+         end
+@@ -1314,9 +1322,16 @@
      endtask
  
      // Segment table entries
@@ -19,7 +63,7 @@
      endtask
  
      task automatic set_tenant(int tenant, int base, int size, bit read_permission, bit write_permission);
-@@ -2342,7 +2349,7 @@
+@@ -2342,7 +2357,7 @@
        note("segment entry written under traffic");
        traffic_kind = TRAFFIC_RANDOM;
        cycles(10);
@@ -28,7 +72,7 @@
        bus_wait(x);
        cycles(ARRIVAL_MARGIN + 2);
        bubble(1);
-@@ -2898,6 +2905,374 @@
+@@ -2898,6 +2913,380 @@
        end
      endtask
  
@@ -116,6 +160,12 @@
 +        send(past_size_packet(tenant));
 +      end
 +      bubble(1);
++
++      // Follow a bubble that came too early with one more packet and a bubble that serves
++      if (between + 1 < SEGMENT_WRITE_SPACING) begin
++        send(past_size_packet(tenant));
++        bubble(1);
++      end
 +      send(past_size_packet(tenant));
 +      send(past_size_packet(tenant));
 +      cycles(between + 20);
@@ -403,7 +453,7 @@
    endclass
  
    bench_procedures bench = new();
-@@ -3162,6 +3537,7 @@
+@@ -3162,6 +3551,7 @@
        "resets_core": bench.run_resets_core();
        "resets_fabric": bench.run_resets_fabric();
        "resets_both": bench.run_resets_both();
