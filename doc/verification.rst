@@ -89,6 +89,11 @@ bench keeps bit 21 clear in its common segment setup, so that the other runs
 judge the base translation. Because a bench has twelve runs at most, the run
 ``strict`` takes the place of the second ``ahb`` seed.
 
+The patched bench applies a segment table write to the model at the write's
+second bubble as :doc:`interface` defines it under Ordering, and passes over
+a bubble that comes too early to serve. This holds in every run of the strict
+build, not only in ``strict``.
+
 .. list-table::
    :header-rows: 1
    :widths: 24 76
@@ -102,9 +107,18 @@ judge the base translation. Because a bench has twelve runs at most, the run
        lane is refused by bit 21 while the others clamp, with the clamp
        counts read back; bit 21 read back over AHB; AHB access to the lane
        words of a strict segment; random traffic over strict and plain
-       segments; bit 21 set and cleared under traffic of its tenant, with
-       the two bubbles of the write 2, 3, 4 and 6 cycles apart and packets
-       between them
+       segments; bit 21 set and cleared under traffic of its tenant, with a
+       bubble 2, 3, 4 or 6 cycles after the write's first bubble and packets
+       between them. A bubble 2 or 3 cycles out is followed by one more
+       packet and a bubble 4 or 5 cycles after the first, at which the entry
+       changes.
+
+At commit ``2b4f3e8`` the strict build's bench passed all twelve runs on the
+RTL with ``eco/rvu_translate.patch``. On the base RTL, which ignores bit 21,
+every run but ``strict`` passed, and ``strict`` failed from the first packet
+past the size of a segment with bit 21 set and in every round of the table
+writes. The run record "Strict bounds bench" gives the figures and the
+variants of the bench that were seen to fail.
 
 Activity bench
 --------------

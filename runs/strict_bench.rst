@@ -3,10 +3,12 @@ Strict bounds bench
 
 The strict build (``rvu_top_strict``) gives bit 21 of a segment table entry a
 function, as the interface document states under Address translation,
-Strict bounds. This record covers the first bench runs of
+Strict bounds. This record covers the bench runs of
 ``signoff/rvu_top_strict.toml`` on the base RTL and on the RTL with
 ``eco/rvu_translate.patch``, both with the model and bench patches of
-``eco/``. You repeat them with:
+``eco/``. The first runs were made with the files of commit ``1356274`` and
+the runs after the fix with those of commit ``2b4f3e8``. You repeat them
+with:
 
 .. code-block:: text
 
@@ -14,28 +16,47 @@ Strict bounds. This record covers the first bench runs of
    signoff run signoff/rvu_top_strict.toml --only design,bench -j 2 --out build/signoff/strict_bench
 
 For the base RTL, ``eco/rvu_translate.patch`` was moved out of ``eco/`` for
-the run, so that ``make eco-sources`` applied only the model and bench
-patches.
+the run and put back afterwards, so that ``make eco-sources`` applied only
+the model and bench patches.
 
 Results
 -------
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 28 18 18 18 18
 
    * - Run
-     - Base RTL
-     - Patched RTL
+     - Base RTL, ``1356274``
+     - Base RTL, ``2b4f3e8``
+     - Patched RTL, ``1356274``
+     - Patched RTL, ``2b4f3e8``
    * - ``design``
+     - pass, 14 of 14 items
+     - pass, 14 of 14 items
      - pass, 14 of 14 items
      - pass, 14 of 14 items
    * - the 11 runs taken from ``design.json``
      - pass
      - pass
+     - pass
+     - pass
    * - ``test=strict,seed=13``
      - fail, 8,204 mismatches
+     - fail, 8,155 mismatches
      - fail, 328 mismatches
+     - pass
+
+The sign-off command's summary of the patched RTL at ``2b4f3e8``:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  bench        16 of 16 items passed, 24 s
+   SIGNOFF PARTIAL rvu_top_strict (not signed off): 2 passed; not run: lock, coverage, mutants, ...
+
+Seeds 1 to 20 of the strict run passed on the same build, and so did
+``ahb`` and ``resets_core`` with seeds 21 to 25.
 
 On the base RTL the strict run fails where it should. Its first mismatch is
 in the first packet past the size of a segment with bit 21 set, which the
@@ -45,11 +66,16 @@ base build clamps and executes:
 
    [5228.000 ns] MISMATCH lane 0 status 1, expected 3 (packet of edge 5219)
 
-The other eleven runs pass on the base RTL with the patched model and bench,
-which shows that the model keeps the base behaviour while bit 21 is 0.
+Every round of the table writes fails on the base RTL too, with 69 to 107
+mismatches a round. The other eleven runs pass there with the patched model
+and bench, which shows that the model keeps the base behaviour while bit 21
+is 0.
 
-On the patched RTL every part of the strict run passes except the segment
-table writes whose two bubbles are close together:
+Segment table write with close bubbles
+--------------------------------------
+
+At ``1356274`` every part of the strict run passed on the patched RTL except
+the segment table writes whose two bubbles were close together:
 
 .. code-block:: text
 
@@ -58,59 +84,106 @@ table writes whose two bubbles are close together:
    [15365.2 ns] strict: lane 0 set and cleared, bubbles 4 cycles apart, 0 mismatches
    [16313.2 ns] strict: lane 0 set and cleared, bubbles 6 cycles apart, 0 mismatches
 
-Seeds 1 to 20 of the strict run gave the same pattern on every lane: no
-mismatch before that part, every round with the bubbles 2 or 3 cycles apart
-failing, and none with them 4 or 6 cycles apart.
-
-Segment table write with close bubbles
---------------------------------------
-
-The mismatches start at the first packet after the second bubble. The design
-still judges it with the old entry, and so do the packets that follow until
-traffic stops:
+The mismatches started at the first packet after the close bubble, which the
+design still judged with the old entry:
 
 .. code-block:: text
 
    [13326.000 ns] MISMATCH lane 0 status 2, expected 3 (packet of edge 13317)
 
-The cause is in the base build. A variant of the run that changes the size
-of the entry (16 to 12) instead of bit 21, on the base RTL with a model that
-ignores bit 21, failed in the same way: with the bubbles 2 or 3 cycles apart
-the 12 packets after the second bubble were executed at their unclamped
-words, and the clamp count read back 0 where 12 were due. With the bubbles 4
-to 9 cycles apart it passed. A read of the entry afterwards returned the new
-value, so the write is not lost but lands at a later bubble. The base build's
-own runs write segment entries either in a quiet core, where no packet
-follows the bubbles, or under traffic with the bubbles about eight cycles
-apart, so none of them sees it.
+The cause is in the base build. With the size of the entry changed instead of
+bit 21, the base RTL failed in the same way with the bubbles 2 or 3 cycles
+apart and passed with them 4 to 9 cycles apart. A read of the entry
+afterwards returned the new value, so the write is not lost but lands at a
+later bubble. The bench took the next bubble after the first as the second,
+because the interface document gave no smallest distance between them.
 
-The interface document says under Ordering that packets after the second
-bubble see the new entry, and it gives no smallest distance between the two
-bubbles. The model takes the next bubble after the first as the second. The
-run therefore fails until either the design writes the entry in that bubble,
-or the specification states the smallest distance and the model follows it.
-The pending list is locked and takes only ``tool:`` rows, so the miss is not
-listed in ``signoff/pending``.
+The interface document now states under Ordering that the second bubble is
+the first bubble that comes four or more cycles after the first. The bench
+patch follows that rule. A segment table write keeps its first bubble's edge,
+and the bench applies the write to the model at the first bubble at least
+``SEGMENT_WRITE_SPACING`` (4) cycles later. The model patch is unchanged,
+since the model is untimed and the bench decides when each access is applied.
+The rule applies to every run of the strict build.
+
+The close-bubble rounds now check the rule. A round whose second bubble
+comes 2 or 3 cycles after the first sends one more packet of the tenant and
+then a bubble, which is the one that serves:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Round
+     - Bubbles, in cycles after the first
+     - Entry changes at
+   * - 2 cycles apart
+     - 0, 2, 4
+     - 4
+   * - 3 cycles apart
+     - 0, 3, 5
+     - 5
+   * - 4 cycles apart
+     - 0, 4
+     - 4
+   * - 6 cycles apart
+     - 0, 6
+     - 6
+
+The packet between the close bubble and the one that serves must see the old
+entry. With these rounds every round passes on the patched RTL, on every lane:
+
+.. code-block:: text
+
+   [13489.2 ns] strict: lane 0 set and cleared, bubbles 2 cycles apart, 0 mismatches
+   [14421.2 ns] strict: lane 0 set and cleared, bubbles 3 cycles apart, 0 mismatches
+   [15365.2 ns] strict: lane 0 set and cleared, bubbles 4 cycles apart, 0 mismatches
+   [16313.2 ns] strict: lane 0 set and cleared, bubbles 6 cycles apart, 0 mismatches
 
 Checks of the run
 -----------------
 
-Two variants of the patched sources, built outside the repository, show
-what the strict run can see:
+Variants of the patched bench at ``2b4f3e8``, each built outside the
+repository with one line changed, were run as ``test=strict,seed=13`` on the
+patched RTL. Each fails, so the rounds judge the edge at which the entry
+changes:
 
-* With a model that ignores bit 21, the strict run on the base RTL gives only
-  the run's 27 checks of the model itself, for seeds 1 to 30. The base RTL
-  agrees with the model in every result, clamp count and AHB read, so every
-  other mismatch on the base RTL comes from bit 21.
-* With a bench that applies a segment table write at its first bubble, the
-  strict run on the patched RTL fails in every round of the table writes,
-  with the bubbles 4 and 6 cycles apart too (15 to 29 mismatches a round). The packets between the two bubbles are therefore judged.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Variant of the bench
+     - Result
+     - Rounds that fail
+   * - entry changes at the next bubble after the first
+     - fail, 78 mismatches
+     - 2 and 3 cycles apart (4 to 17 mismatches a round)
+   * - entry changes at the first bubble 5 or more cycles after the first
+     - fail, 350 mismatches
+     - 2 and 4 cycles apart (34 to 53 mismatches a round)
+   * - entry changes at the first bubble
+     - fail, 313 mismatches
+     - every round (10 to 33 mismatches a round)
+
+The first variant is the rule that the bench followed at ``1356274``. Its
+first mismatch is the packet between the close bubble and the one that
+serves:
+
+.. code-block:: text
+
+   [13326.000 ns] MISMATCH lane 0 status 2, expected 3 (packet of edge 13317)
+
+A model that ignores bit 21 was run on the base RTL at ``1356274`` for seeds
+1 to 30. It gave only the run's 27 checks of the model itself, so the base
+RTL agreed with the model in every result, clamp count and AHB read. That
+check was not repeated at ``2b4f3e8``.
 
 Not run
 -------
 
 Coverage, mutants and gate-level runs of the strict build were not run, nor
-any layout check. The activity bench (``make activity``) runs the base build
-from ``design.json`` and derives the translation from the base rules, so it
-would report every lane refused by bit 21 as a disagreement with the model.
-It was not run on the strict build.
+any layout check. The base build's own bench has no round with close bubbles,
+so the rule is checked only by the strict build's bench. The activity bench
+(``make activity``) runs the base build from ``design.json`` and derives the
+translation from the base rules, so it would report every lane refused by
+bit 21 as a disagreement with the model. It was not run on the strict build.
