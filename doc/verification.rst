@@ -81,9 +81,10 @@ Strict build
 The model and the bench of the strict build are patches in ``eco/``, since
 the files of the base build stay frozen. ``make eco-sources`` copies
 ``rtl/`` and ``tests/`` to ``build/eco`` and applies every patch of ``eco/``
-whose files are there. ``signoff/rvu_top_strict.toml`` then runs the bench
-from that copy through ``design_strict.json``. The patched model refuses an
-operation whose entry has bit 21 set and whose index is at or above the size,
+whose files are there, and ``scripts/eco_design.py`` writes
+``build/eco/design.json`` from ``design.json`` with the sources of that copy.
+``signoff/rvu_top_strict.toml`` then runs the bench from it. The patched
+model refuses an operation whose entry has bit 21 set and whose index is at or above the size,
 and it judges each packet with the entry that the packet reads. The patched
 bench keeps bit 21 clear in its common segment setup, so that the other runs
 judge the base translation. Because a bench has twelve runs at most, the run

@@ -22,3 +22,4 @@ eco-sources:
 	  patch -d $(ECO_SOURCES) -p1 --batch --forward --no-backup-if-mismatch --silent < $$patch \
 	    || { echo "eco-sources: $$patch does not apply"; exit 1; }; \
 	done
+	python3 scripts/eco_design.py design.json $(ECO_SOURCES)/design.json

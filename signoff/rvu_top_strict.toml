@@ -1,6 +1,6 @@
 # Zogno-RVU top level, strict build
 include = "signoff/rvu_top.limits.toml"
-design = "design_strict.json"
+design = "build/eco/design.json"
 patience = 4
 
 # The partition's views; the strict build changes only the top
