@@ -2,15 +2,19 @@
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: ci ci-function ci-flow ci-views ci-early ci-floorplan ci-cases
+.PHONY: ci ci-function ci-strict ci-flow ci-views ci-early ci-floorplan ci-cases
 
-ci: ci-function activity ci-flow ci-early ci-floorplan ci-cases
+ci: ci-function ci-strict activity ci-flow ci-early ci-floorplan ci-cases
 	@echo "ci: all steps passed"
 
 # Bench and mutants at both levels
 ci-function:
 	signoff run signoff/rvu_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_lane_function
 	signoff run signoff/rvu_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_top_function
+
+# Bench and mutants of the strict build, on the patched copy of the sources
+ci-strict: eco-sources
+	signoff run signoff/rvu_top_strict.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_strict_function
 
 # Flow through placement and spare cells of the partition and synthesis of
 # the top; the placement stage stops on an unconstrained endpoint or a

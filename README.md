@@ -146,7 +146,7 @@ which is the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make block-figures` | placed instances, cell area, spare cells, hold buffers, clock-tree cells and insertion delay of both levels |
 | `python3 scripts/compare_builds.py A B --handoff` | two build folders compared: every stage database as DEF, netlists, parasitics and views as text, the GDS with dates masked and by XOR, and the hand-off views |
 | `make own` | the own scripts on the final netlists, parasitics and databases (doc/signoff_scripts.rst) |
-| `make ci` | the CI suite: bench, coverage and mutants at both levels, the activity bench, the flow through the partition's placement and spare cells, early sign-off and the floorplan rules |
+| `make ci` | the CI suite: bench, coverage and mutants at both levels and of the strict build, the activity bench, the flow through the partition's placement and spare cells, early sign-off and the floorplan rules |
 | `make formal` | the forwarding proof of the partition (about 20 minutes) |
 | `signoff run signoff/rvu_lane.toml` | the whole sign-off of the partition; `signoff/rvu_top.toml` for the top, after the partition |
 
