@@ -178,6 +178,32 @@ A model that ignores bit 21 was run on the base RTL at ``1356274`` for seeds
 RTL agreed with the model in every result, clamp count and AHB read. That
 check was not repeated at ``2b4f3e8``.
 
+Coverage and mutants
+--------------------
+
+After the design description became generated (``scripts/eco_design.py``,
+commit ``84d6e06``), ``signoff run signoff/rvu_top_strict.toml --only
+lock,design,bench,coverage,mutants -j 2`` passed every item: lock 2, design
+14, bench 16, coverage 4 and mutants 2. Seven mutants of the command's draw
+survived, none in the translation logic that the patch changes:
+
+.. code-block:: text
+
+   survivor 7 (all): eco/rtl/rvu_ingress.sv:86: u_core_reset.core_reset stuck at 1 in 'lane_take[lane] || core_reset'
+   survivor 16 (all): eco/rtl/rvu_lane_bank.sv:31: u_lane2.u_bank0.reset inverted in 'read_enable || reset'
+   survivor 23 (all): eco/rtl/rvu_lane.sv:179: u_lane1.p1_addr[0] inverted (Yosys's $dff, pin Q, bit 0 of 9)
+   survivor 28 (all): eco/rtl/rvu_lane.sv:135: u_lane2.u_bank0.reset stuck at 0 in 'p2_valid || reset'
+   survivor 98 (control): eco/rtl/rvu_clamp_counts.sv:104: u_clamp_counts.row_write stuck at 1 in 'row_write && c2_tenant[7] == 1'(bank)'
+   survivor 105 (control): eco/rtl/rvu_core_reset.sv:48: '!entering_reset' stuck at 1
+   survivor 110 (control): eco/rtl/rvu_translate.sv:132: u_translate.t2_seg_fetch stuck at 1 in 't2_seg_read || t2_seg_fetch'
+
+They are the base top's survivors of the same lines (numbered 99 and 109
+there for the last but one and the last), each of which the base build's
+activity bench catches (Verification, Mutant survivors). The activity bench
+was not run on the strict build, so for the strict build these seven stand
+without a check that fails on them. ``make ci-strict`` runs the same items
+in CI.
+
 Not run
 -------
 
