@@ -75,6 +75,52 @@ watchdog and ends with ``BENCH PASS`` or ``BENCH FAIL``.
 
 The partition is tested where it stands, as ``dut.u_lane0`` of this bench.
 
+Strict build
+~~~~~~~~~~~~
+
+The model and the bench of the strict build are patches in ``eco/``, since
+the files of the base build stay frozen. ``make eco-sources`` copies
+``rtl/`` and ``tests/`` to ``build/eco`` and applies every patch of ``eco/``
+whose files are there, and ``scripts/eco_design.py`` writes
+``build/eco/design.json`` from ``design.json`` with the sources of that copy.
+``signoff/rvu_top_strict.toml`` then runs the bench from it. The patched
+model refuses an operation whose entry has bit 21 set and whose index is at or above the size,
+and it judges each packet with the entry that the packet reads. The patched
+bench keeps bit 21 clear in its common segment setup, so that the other runs
+judge the base translation. Because a bench has twelve runs at most, the run
+``strict`` takes the place of the second ``ahb`` seed.
+
+The patched bench applies a segment table write to the model at the write's
+second bubble as :doc:`interface` defines it under Ordering, and passes over
+a bubble that comes too early to serve. This holds in every run of the strict
+build, not only in ``strict``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - What it checks
+   * - ``strict``
+     - on every lane, indices of size - 1, size and 1,023 with bit 21 set and
+       clear over sizes 1 to 1,023, the last word of each segment read back;
+       size 0 and a missing permission with bit 21 set; packets in which one
+       lane is refused by bit 21 while the others clamp, with the clamp
+       counts read back; bit 21 read back over AHB; AHB access to the lane
+       words of a strict segment; random traffic over strict and plain
+       segments; bit 21 set and cleared under traffic of its tenant, with a
+       bubble 2, 3, 4 or 6 cycles after the write's first bubble and packets
+       between them. A bubble 2 or 3 cycles out is followed by one more
+       packet and a bubble 4 or 5 cycles after the first, at which the entry
+       changes.
+
+At commit ``2b4f3e8`` the strict build's bench passed all twelve runs on the
+RTL with ``eco/rvu_translate.patch``. On the base RTL, which ignores bit 21,
+every run but ``strict`` passed, and ``strict`` failed from the first packet
+past the size of a segment with bit 21 set and in every round of the table
+writes. The run record "Strict bounds bench" gives the figures and the
+variants of the bench that were seen to fail.
+
 Activity bench
 --------------
 
