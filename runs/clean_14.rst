@@ -1,0 +1,87 @@
+Release 1.4 clean run: the routed repair that did not clear
+===========================================================
+
+Commit ``311ba3e`` carries the release 1.4 changes to the flow: spare flops
+on clocks that run during reset, three clocks a group (run record "Spare
+flops through reset"), and design review rows 26, 27 and 30 in the budget
+constraints. ``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of
+it with ``build/`` linked to an empty folder, and a second clone was built
+alongside into another empty folder with ``make lane top``. Neither reached
+sign-off: both stopped in the same way in the top's routed repair, and both
+were ended there by hand after 150 min.
+
+The partition
+-------------
+
+The partition was built to its views in 38 min in both builds. Its flow
+reports read setup +13.6 ps at SS and hold +9.4 ps at FF on the final
+database (release 1.3: +23.0 and +10.6 ps at sign-off), with 610 hold
+buffers (609) and the 253 spare cells of release 1.3. The routed repair's
+detailed routes ended with no router marker. Its sign-off was run on the
+first build's databases after the top had stopped (below).
+
+The top
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stage
+     - Setup at SS, hold at SS and FF (ps)
+     - Hold buffers
+     - Router markers, overflow
+   * - tree stage
+     - +17.2, +16.3, +4.3
+     - 840
+     -
+   * - global routing
+     - -35.4 (one endpoint), +15.9, +10.5
+     - 761 more
+     - overflow 0
+   * - detailed route
+     -
+     -
+     - 0
+   * - routed repair, first round
+     - +21.1, +13.8, +6.2
+     - 22 more
+     - 665
+   * - routed repair, second round
+     -
+     - none
+     - 675 at its first pass, 675 after the second (stopped)
+
+The first round of the routed repair changed 38 cells, 22 of them new hold
+buffers, and routed 70 nets again. Its detailed route stopped in its third
+pass:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin req_pkt_operand\[37\]_reg/D does not have access point
+   detailed routing stopped: DRT-1231
+   routing again with 2507 nets unrouted
+
+The flow then unrouted the nets of every cell within 2 um of a new or
+resized cell and routed again. That pass went from 5,841 markers to 1,346
+and then stayed at 665 for 18 passes, all metal spacing (423 on M2, 241 on
+M1, 1 on M3), 545 of them against the VDD and VSS rails, spread over the
+whole die. The second round changed no cell, started its route at 675
+markers and still had 675 after two passes of about ten minutes each. Both
+builds gave the same counts at every step, so the fault repeats.
+
+The fix
+-------
+
+The neighbour rule came from a case in which the router stopped on a pin
+beside a new cell and the pass after it routed clean. Here the first pass
+had already left markers away from the new cells when it stopped, and
+routing only the nets around them could not clear those. ``flow/eco.tcl``
+now unroutes every signal net, clock nets included, when the router stops,
+and routes the whole top again from its global-route guides, as a second
+detailed route of the whole top (commit ``4d34bd4``). This costs about one
+detailed route of the top (32 min in this build) only when the router stops.
+
+The fix was tried on the first build's routed database, from the routed
+repair on, before any new clean run (below). The clean run of release 1.4
+itself is still to be made.

@@ -12,13 +12,21 @@ times, with 51 SRAM macros.
 
 ![Routed top level](runs/images/rvu_top_final.png)
 
-The lane partition is **signed off** and the top level passes every
-sign-off check but one. One uninterrupted `make signoff
-SIGNOFF_FLAGS=--record` on a clean clone of commit `6a8e9fc` gives `SIGNOFF
-PASS` on the partition (28 checks, and its release bars). On the top, 28
-checks pass and `equiv` leaves the next state of two spare flops undecided at
-the sign-off command's fixed solver limit, which stands in `signoff/pending`
-as a `tool:` row, so the top's verdict is open and its release bars fail.
+The lane partition is **signed off**; the top level is **not signed off**.
+Release 1.3 (commit `576072e`, from one clean `make signoff
+SIGNOFF_FLAGS=--record` of commit `6a8e9fc`) gives `SIGNOFF PASS` on the
+partition (28 checks, and its release bars). On the top, 28 checks pass and
+`equiv` leaves two spare flops undecided, so the top's verdict is open and
+its release bars fail. The cause is in the flow, not in the sign-off
+command: the spare plan put those flops on the clock of the gather result
+gate, which reset keeps closed, so they keep their power-up state
+(runs/spare_reset.rst). Release 1.4 fixes that and design review rows 25
+to 30 in the flow (commit `311ba3e`), but its clean run stopped in the
+top's routed repair, whose router did not clear 665 spacing markers after a
+DRT-1231 stop, in both builds (runs/clean_14.rst). The repair now routes the
+top again from its guides when the router stops (commit `4d34bd4`); the clean
+run of release 1.4 is still to be made, so no figure below comes from it.
+
 Release 1.3 puts spare cells on the base layers of both levels for a later
 metal-only change (253 in 11 groups in the partition, 345 in 15 groups at
 the top, about 2% of each level's standard-cell area). A second build of the
@@ -30,6 +38,13 @@ them: the translated address, the longest request, keeps 37.1 ps of its
 760 ps. The top's hold slack is above release 1.1's floor (+11.4 ps at
 sign-off, +9.5 ps flat). The target of one hold buffer for every four flops
 is not met: 609 in the partition and 1,322 at the top.
+
+The strict build of the top, a later metal-only change that gives bit 21 of
+a segment table entry a function (doc/interface.rst, Strict bounds), is
+specified, and its RTL, model and bench changes are patches in `eco/` that
+`make eco-sources` applies to a copy under `build/eco`. Its bench, coverage
+and mutants pass on the patched RTL (runs/strict_bench.rst), and `make ci`
+runs them. Its layout has not been started.
 
 ## Targets and results
 
@@ -61,7 +76,7 @@ runs/release_13.rst), and the sign-off figures are those of
 | Scan | chains shift at 100 MHz | 24 chains of at most 359 flops, spare flops included, every chain shifts (scripts/scan_shift.py); every scan enable pin driven from `scan_en` (scripts/scan_functional.py) | runs/release_13.rst |
 | Die area | partition 9,466 um2, top 55,726 um2 | 9,465 and 55,726 um2 | runs/signoff.csv |
 | DRC, LVS | clean | clean at both levels (sign-off) | runs/signoff.csv |
-| Equivalence, top | final netlist proved equal to synthesis | 2,773 of 2,775 registers proved; two spare flops undecided by the command's fixed solver limit (`signoff/pending`, `tool:` row) | runs/release_13.rst |
+| Equivalence, top | final netlist proved equal to synthesis | 2,773 of 2,775 registers proved; two spare flops undecided, which reset leaves at their power-up state (`signoff/pending`, runs/spare_reset.rst); **not met** | runs/release_13.rst |
 
 The power ratios and the IR figures rest on the fakeram and fakeregfile
 views, which are typical-only and carry no real power, so they are estimates.
@@ -72,10 +87,11 @@ Closed: the specification (`doc/`), the RTL of both levels (frozen, with two
 changes after the freeze listed in runs/rtl_freeze.rst), the reference model
 and the testbench, the activity bench, coverage (100% of lines and branches at
 both levels), mutants, the forwarding proof (tests/formal/README.rst), the
-constraints of both modes, and the whole sign-off of both levels with their
-release bars, from one clean run. The spare cells of both levels are
-specified (specification, Floorplan, Spare cells) and checked on the final
-databases (`make spare-cells`). A rebuild repeats: the two builds of the
+constraints of both modes, the whole sign-off of the partition with its
+release bars, and every sign-off check of the top but `equiv`, from one
+clean run. The spare cells of both levels are specified (specification,
+Floorplan, Spare cells) and checked on the final databases (`make
+spare-cells`, which from release 1.4 also simulates them through reset). A rebuild repeats: the two builds of the
 release commit agree in every stage database's DEF, the GDS and the hand-off
 views (runs/release_13.rst), after the mirroring pass was dropped
 (runs/repeatability.rst). Design review rows 19 and 20 are closed: the
@@ -86,34 +102,51 @@ The top's hold slack is above release 1.1's floor.
 
 Open:
 
-* The top's `equiv` check: two spare flops, `spare_gather3_sdfh_1` and
-  `_2`, are left undecided by the sign-off command's fixed limit of 1,000
-  conflicts, which its patience setting does not raise (`signoff/pending`,
-  row `rvu_top:equiv:registers`, a `tool:` row). Their D is tied low and
-  their SE comes from `scan_en`, which `make spare-cells` and
-  `scripts/scan_functional.py` show on the same databases, so their next
-  state with `scan_en` at 0 is 0. Until the command decides them, the top is
-  not signed off and its release bars fail.
-* The partition budgets bind in the top's flow only: the top's sign-off
-  times the partitions by their views, so only the flat timing script of
-  `make own` judges the budgets. A review of `flow/budgets.tcl` found the
-  scan inputs' earliest budget not held in the flow (met flat with 6.8 ps),
-  the latency of the views measured with an ideal clock edge (5 to 6 ps
-  early at SS, about 1 ps at FF), the repairs' margins stacking to 50 ps, an
-  unchecked reliance on how OpenSTA takes a reference pin, and the
-  partition's uncertainty taken for the top's (design review, rows 26 to 30).
-* Hold buffers: 609 in the partition and 1,322 at the top, against the
-  target of 350 and 690 (`signoff/pending`, row `hold_buffers`). The
-  partition's P1 to P3 stages take 243 and its operand and condition pins
-  132, and the top's ingress pins 585 (runs/release_13.rst).
-* Design review rows 21 to 25, from the review of the new budgets and the
-  spare-cell plan: the partition's sign-off and flat timing count the
-  response budgets from frames some 28 ps apart at FF (row 21, covered by
-  flat timing's hold check of every path), the reach of the bank groups to
-  the bank gates after the tree (row 23), the skew of flops moved onto a
-  spare clock gate (row 24), and the leaf that each group's flops take, which
-  serves one stage only and gives the AHB slave no spare flop on a running
-  `hclk` leaf (row 25).
+* The top's `equiv` check in release 1.3: group `gather3`'s spare flops sit
+  behind the gather result gate, which reset keeps closed, and the check
+  leaves the two whose outputs reach `res_data`'s scan inputs undecided
+  (`signoff/pending`, row `rvu_top:equiv:registers`; design review row 31).
+  The pending row's former cause, the command's conflict limit, was never
+  shown and is withdrawn. From commit `311ba3e` the flow puts spare flops
+  only on clocks that run during reset, and `make spare-cells` simulates the
+  reset in four states and fails on the release 1.3 netlists. Until a clean
+  run shows `equiv` passing, the top is not signed off and its release bars
+  fail.
+* Release 1.4's clean run (commit `311ba3e`) stopped in the top's routed
+  repair: the router stopped with DRT-1231, and the pass after it left 665
+  spacing markers that did not clear (runs/clean_14.rst). `flow/eco.tcl`
+  now routes the whole top again from its guides in that case (commit
+  `4d34bd4`), tried on that build's routed database only. The clean run of
+  release 1.4, its second build and the comparison of the two are to be
+  made, and with them the release 1.4 figures and design review rows 25 to
+  30 closed by a run.
+* Design review rows 25 to 30 are fixed or stated in the flow and the
+  specification (spare flops on three clocks of their unit, the partition's
+  latency at the top's clock edge, the scan inputs' earliest budget, the
+  repairs' margins stated, the top's own uncertainty), judged at the tree
+  stage and global routing only (runs/spare_reset.rst). Giving each group
+  the clocks of its unit's stages cost 101 hold buffers at global routing
+  on the trial build.
+* Hold buffers: 609 in the partition and 1,322 at the top in release 1.3,
+  against the target of 350 and 690 (`signoff/pending`, row
+  `hold_buffers`). The partition's P1 to P3 stages take 243 and its operand
+  and condition pins 132, and the top's ingress pins 585
+  (runs/release_13.rst). The release 1.4 flow took 840 at the top's tree
+  stage and 761 at global routing in its clean run.
+* Design review rows 21 to 24: the partition's sign-off and flat timing count
+  the response budgets from frames some 28 ps apart at FF (row 21, covered
+  by flat timing's hold check of every path), the reach of the bank groups
+  to the bank gates after the tree (row 23) and the skew of flops moved onto
+  a spare clock gate (row 24).
+* Design review row 32: a segment table write's second bubble is the first
+  bubble four or more cycles after its first, which the interface document
+  now states; only the strict build's bench checks it.
+* The strict build: its layout (the metal-only change through the spare
+  cells, its routing, sign-off and hand-off views) is not started. Its
+  bench's seven mutant survivors are those of the base top, which the base
+  activity bench catches; the activity bench was not run on the strict
+  build. The RTL change makes `req_valid` wait for the index compare, whose
+  timing against the 650 ps budget has not been derived.
 * The global routing database differs in its byte order between two runs
   (the pin access points of the repair's buffers), while its DEF and every
   later DEF agree (runs/repeatability.rst). The SPEF and GDS files carry the
@@ -140,9 +173,10 @@ which is the project's sign-off: only its `SIGNOFF PASS` counts as signed off.
 | `make views` | the hand-off views of both levels with their manifest, in `build/handoff/` |
 | `make activity` | the clock gate and memory activity bench on the RTL |
 | `make hold-causes` | the hold buffers of both levels counted by the cause of their earliest path |
-| `make budget-constraints` | the top's budget constraints on its final database, against the partitions' mean clock arrival plus each budget |
+| `make budget-constraints` | the top's budget constraints on its final database, against the partitions' mean clock arrival plus each budget, and the two levels' clock uncertainties against each other |
+| `make eco-sources` | the strict build's sources: `rtl/` and `tests/` copied to `build/eco` with the patches of `eco/` applied, and `build/eco/design.json` |
 | `make lane-spares`, `make top-spares` | the spare cells of one level after its placement, with `reports/spares.txt`; `make lane-image` draws them in `reports/spares.png` |
-| `make spare-cells` | the spare cells of both final databases: counts, dont_touch marks, ties, scan chains and clock arrival against their leaf |
+| `make spare-cells` | the spare cells of both final databases: counts, dont_touch marks, ties, scan chains, clock arrival against their leaf, and a four-state simulation of both netlists through reset that fails if a spare flop is not clocked or is left unknown |
 | `make block-figures` | placed instances, cell area, spare cells, hold buffers, clock-tree cells and insertion delay of both levels |
 | `python3 scripts/compare_builds.py A B --handoff` | two build folders compared: every stage database as DEF, netlists, parasitics and views as text, the GDS with dates masked and by XOR, and the hand-off views |
 | `make own` | the own scripts on the final netlists, parasitics and databases (doc/signoff_scripts.rst) |
