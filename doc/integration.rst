@@ -1274,8 +1274,12 @@ The partition is signed off. One clean run of ``make signoff`` at commit
 ``6a8e9fc`` (run record "Release 1.3: spare cells and partition budgets")
 passes the whole sign-off of the partition and its release bars. The top
 passes every check but ``equiv``, which leaves the next state of two spare
-flops undecided at the command's fixed solver limit, so it stands in
-``signoff/pending`` as a ``tool:`` row and the top's verdict is open. Port
+flops undecided, so the top is not signed off. Those flops sit behind the
+gather result gate, which reset keeps closed, so they keep their power-up
+state (run record "Spare flops through reset"). Nothing that the block
+does in functional mode depends on them, since their outputs reach only
+scan inputs, but a sign-off of the top needs a build of the corrected flow,
+which has not yet been signed off. Port
 skew is 17.0 ps at the top, and every partition pin is within its 100 ps
 edge.
 

@@ -39,6 +39,11 @@ Verdicts
      - ``rvu_top:equiv:registers``, a ``tool:`` row (``SIGNOFF OPEN`` in the
        clean run)
 
+(The cause that this section gives for the undecided flops was not shown
+and is withdrawn. The run record "Spare flops through reset" finds that reset
+leaves them unclocked, behind the gather result gate, and the flow is
+corrected for release 1.4, which is not yet cut.)
+
 The partition is signed off. The top passes 28 of its checks, and ``equiv``
 leaves the next state of two spare flops undecided at the sign-off command's
 fixed limit of 1,000 solver conflicts, which its patience setting does not

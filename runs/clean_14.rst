@@ -17,8 +17,17 @@ The partition was built to its views in 38 min in both builds. Its flow
 reports read setup +13.6 ps at SS and hold +9.4 ps at FF on the final
 database (release 1.3: +23.0 and +10.6 ps at sign-off), with 610 hold
 buffers (609) and the 253 spare cells of release 1.3. The routed repair's
-detailed routes ended with no router marker. Its sign-off was run on the
-first build's databases after the top had stopped (below).
+detailed routes ended with no router marker. Its whole sign-off, run on the
+first build's databases after the top had stopped (``signoff run
+signoff/rvu_lane.toml`` without ``--record``), gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS rvu_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with setup +13.6 ps at SS and hold +9.4 ps at FF. The release bars were not
+applied to it, and the second build's partition was not compared with the
+first.
 
 The top
 -------

@@ -280,6 +280,42 @@ placement. Hold, overflow and DRC columns stay empty until routing.
      - 0
      - 0
      - 1,322 hold buffers, 345 spare cells; address 722.9 ps of 760 ps
+   * - :doc:`spare_reset`
+     - rvu_top
+     - global routing, trial plans of the spare flops' clocks on release 1.3's placed databases
+     - +6.4
+     - 0
+     - +11.4
+     - 0
+     -
+     - 1,414 hold buffers (plan in the flow)
+   * - :doc:`clean_14`
+     - rvu_lane
+     - GDS, clean run of ``311ba3e``, sign-off PASS on its databases (29 checks, run without ``--record``)
+     - +13.6
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 610 hold buffers, 253 spare cells
+   * - :doc:`clean_14`
+     - rvu_top
+     - routed repair, clean run of ``311ba3e``, stopped with 665 router markers
+     - +21.1
+     - 0
+     - +6.2
+     - 0
+     - 665
+     - 840, 761 and 22 hold buffers inserted at the tree, global routing and repair
+   * - :doc:`strict_bench`
+     - rvu_top_strict
+     - RTL, bench, coverage and mutants of the strict build
+     -
+     -
+     -
+     -
+     -
+     -
 
 .. toctree::
    :maxdepth: 1
@@ -297,4 +333,6 @@ placement. Hold, overflow and DRC columns stay empty until routing.
    rtl_freeze
    repeatability
    release_13
+   spare_reset
+   clean_14
    strict_bench
