@@ -25,9 +25,10 @@ signoff/rvu_lane.toml`` without ``--record``), gave:
 
    SIGNOFF PASS rvu_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-with setup +13.6 ps at SS and hold +9.4 ps at FF. The release bars were not
-applied to it, and the second build's partition was not compared with the
-first.
+with setup +13.6 ps at SS and hold +9.4 ps at FF, and ``signoff run
+signoff/rvu_lane.toml --release`` on the same databases gave ``SIGNOFF PASS
+rvu_lane: 29 passed``. The second build's partition was not compared with
+the first.
 
 The top
 -------
