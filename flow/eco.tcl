@@ -238,23 +238,34 @@ if {$eco_repair && ($func_misses || $shift_misses || $slew_misses || [llength $w
   global_connect
   global_route -end_incremental
   puts "repair on the routed layout: [llength $changed] new or resized cells, [llength $rerouted] nets routed again"
-  # Route, and once more from the guides alone if the router stops
+  # Route, and once more with the neighbours' nets unrouted too
   # The router can stop with DRT-1231 at a pin beside a new cell that it had
-  # reached before. Unrouting only the nets of the cells around the new ones
-  # left 665 spacing markers that 18 more passes did not clear in the build
-  # of 311ba3e, so the second pass unroutes every signal net, clock nets
-  # included, and routes the top again from its global-route guides.
+  # reached before. The second pass unroutes every net of the cells within
+  # 2 um of a new or resized cell.
   set violations $report_dir/${eco_to}_route_drc.rpt
   if {[catch {detailed_route -output_drc $violations -droute_end_iter $route_iterations -verbose 1} message]} {
     puts "detailed routing stopped: $message"
-    set unrouted 0
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr unrouted
+    set near [ord::microns_to_dbu 2.0]
+    foreach inst $changed {
+      set box [$inst getBBox]
+      foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] < [$box xMin] - $near || [$other_box xMin] > [$box xMax] + $near ||
+            [$other_box yMax] < [$box yMin] - $near || [$other_box yMin] > [$box yMax] + $near} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            lappend rerouted [$net getName]
+          }
+        }
       }
     }
-    puts "routing again from the guides with $unrouted nets unrouted"
+    puts "routing again with [llength [lsort -unique $rerouted]] nets unrouted"
+    global_route -start_incremental
+    global_route -end_incremental
     detailed_route -output_drc $violations -droute_end_iter $route_iterations -verbose 1
   }
   puts "router violations after the repair: [router_markers $violations]"
