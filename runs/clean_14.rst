@@ -80,18 +80,41 @@ whole die. The second round changed no cell, started its route at 675
 markers and still had 675 after two passes of about ten minutes each. Both
 builds gave the same counts at every step, so the fault repeats.
 
-The fix
--------
+What was tried
+--------------
 
 The neighbour rule came from a case in which the router stopped on a pin
-beside a new cell and the pass after it routed clean. Here the first pass
-had already left markers away from the new cells when it stopped, and
-routing only the nets around them could not clear those. ``flow/eco.tcl``
-now unroutes every signal net, clock nets included, when the router stops,
-and routes the whole top again from its global-route guides, as a second
-detailed route of the whole top (commit ``4d34bd4``). This costs about one
-detailed route of the top (32 min in this build) only when the router stops.
+beside a new cell and the pass after it routed clean. Here the first pass had
+already left markers away from the new cells when it stopped. A second
+recovery was therefore tried on the first build's routed database, from the
+routed repair on: when the router stops, unroute every signal net, clock nets
+included, and route the whole top again from its global-route guides. The
+repair made the same 38 changes and stopped at the same pin, and the route
+from the guides then read:
 
-The fix was tried on the first build's routed database, from the routed
-repair on, before any new clean run (below). The clean run of release 1.4
-itself is still to be made.
+.. code-block:: text
+
+   routing again from the guides with 15830 nets unrouted
+   [INFO DRT-0199]   Number of violations = 5947.
+   [INFO DRT-0199]   Number of violations = 1373.
+   [INFO DRT-0199]   Number of violations = 1279.
+   [INFO DRT-0199]   Number of violations = 679.
+   [INFO DRT-0199]   Number of violations = 665.
+   (665 for 18 more passes)
+   router violations after the repair: 665
+
+The whole-top route ends at exactly the 665 markers that the neighbour rule
+left, so the markers do not come from the order in which the nets were
+routed again, and this recovery was taken back out of the flow. The second
+round of the repair, a new session on that database, started at 667 markers;
+it was not run to its end. In release 1.3 the first round's route read 747,
+656 and 647 markers in its first three passes and then 4, 1 and 0, and the
+second round's 471, 457, 457, 3 and 0, so markers of this count are normal
+after the repair's first passes and clear in its fourth.
+
+What the 665 markers are, and why the passes after the DRT-1231 stop never
+reach the pass that clears them, is not known. Two leads are untried: to
+route again in a new session after the stop rather than in the same one,
+and to keep the repair's new cells away from ``req_pkt_operand[37]_reg`` so
+that the router does not stop at all. Until one of them is shown, the top of
+release 1.4 cannot be routed clean, and its clean run is still to be made.

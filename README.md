@@ -23,9 +23,10 @@ gate, which reset keeps closed, so they keep their power-up state
 (runs/spare_reset.rst). Release 1.4 fixes that and design review rows 25
 to 30 in the flow (commit `311ba3e`), but its clean run stopped in the
 top's routed repair, whose router did not clear 665 spacing markers after a
-DRT-1231 stop, in both builds (runs/clean_14.rst). The repair now routes the
-top again from its guides when the router stops (commit `4d34bd4`); the clean
-run of release 1.4 is still to be made, so no figure below comes from it.
+DRT-1231 stop, in both builds (runs/clean_14.rst). A second recovery, a
+route of the whole top from its guides, ended at the same 665 markers and
+was taken back out; the cause is not yet found, the clean run of release 1.4
+is still to be made, and no figure below comes from it.
 
 Release 1.3 puts spare cells on the base layers of both levels for a later
 metal-only change (253 in 11 groups in the partition, 345 in 15 groups at
@@ -114,12 +115,12 @@ Open:
   fail.
 * Release 1.4's clean run (commit `311ba3e`) stopped in the top's routed
   repair: the router stopped with DRT-1231, and the pass after it left 665
-  spacing markers that did not clear (runs/clean_14.rst). `flow/eco.tcl`
-  now routes the whole top again from its guides in that case (commit
-  `4d34bd4`), tried on that build's routed database only. The clean run of
-  release 1.4, its second build and the comparison of the two are to be
-  made, and with them the release 1.4 figures and design review rows 25 to
-  30 closed by a run.
+  spacing markers that did not clear (runs/clean_14.rst). A route of the
+  whole top from its guides after the stop, tried on that build's routed
+  database, ended at the same 665 markers, so the cause is not in the
+  order of the route; it is not yet found. The clean run of release 1.4, its
+  second build and the comparison of the two are to be made, and with them
+  the release 1.4 figures and design review rows 25 to 30 closed by a run.
 * Design review rows 25 to 30 are fixed or stated in the flow and the
   specification (spare flops on three clocks of their unit, the partition's
   latency at the top's clock edge, the scan inputs' earliest budget, the
