@@ -139,28 +139,9 @@ class Structure:
         return [(pin, net) for pin, net in nets if net != "'const"]
 
 
-def cone(level, net):
-    # Return the logic cells behind one net, up to registers, gates, macros and ports
+def walk(level, net):
+    # Return the logic cells behind one net and what they start from: registers, gates, macros, ports
     cells = set()
-    stack = [net]
-    seen = set()
-    while stack:
-        current = stack.pop()
-        if current in seen:
-            continue
-        seen.add(current)
-        driver = level.driver.get(current)
-        if driver is None or driver[0] != "cell":
-            continue
-        instance = driver[1]
-        cells.add(instance.name)
-        for pin, input_net in Structure.input_nets(level, instance):
-            stack.append(input_net)
-    return cells
-
-
-def sources(level, net):
-    # Return the registers, gates, macros and ports that a net depends on
     found = set()
     stack = [net]
     seen = set()
@@ -175,9 +156,18 @@ def sources(level, net):
         elif driver[0] != "cell":
             found.add(driver)
         else:
+            cells.add(driver[1].name)
             for pin, input_net in Structure.input_nets(level, driver[1]):
                 stack.append(input_net)
-    return found
+    return cells, found
+
+
+def cone(level, net):
+    return walk(level, net)[0]
+
+
+def sources(level, net):
+    return walk(level, net)[1]
 
 
 def cell_numbers(level, cells):
