@@ -8,7 +8,7 @@ constraints. ``make signoff SIGNOFF_FLAGS=--record`` ran on a clean clone of
 it with ``build/`` linked to an empty folder, and a second clone was built
 alongside into another empty folder with ``make lane top``. Neither reached
 sign-off: both stopped in the same way in the top's routed repair, and both
-were ended there by hand after 150 min.
+were stopped there after 150 min.
 
 The partition
 -------------
