@@ -106,15 +106,26 @@ from the guides then read:
 The whole-top route ends at exactly the 665 markers that the neighbour rule
 left, so the markers do not come from the order in which the nets were
 routed again, and this recovery was taken back out of the flow. The second
-round of the repair, a new session on that database, started at 667 markers;
-it was not run to its end. In release 1.3 the first round's route read 747,
+round of the repair, a new session on that database that changed no cell,
+read 667 markers in its first two passes and then stopped in its third with
+DRT-1231 at another request register, before any new cell was near it:
+
+.. code-block:: text
+
+   repair on the routed layout: 0 new or resized cells, 0 nets routed again
+   [ERROR DRT-1231] Pin req_cond\[9\]_reg/SI does not have access point
+
+It was stopped there. In release 1.3 the first round's route read 747,
 656 and 647 markers in its first three passes and then 4, 1 and 0, and the
 second round's 471, 457, 457, 3 and 0, so markers of this count are normal
 after the repair's first passes and clear in its fourth.
 
-What the 665 markers are, and why the passes after the DRT-1231 stop never
-reach the pass that clears them, is not known. Two leads are untried: to
-route again in a new session after the stop rather than in the same one,
-and to keep the repair's new cells away from ``req_pkt_operand[37]_reg`` so
-that the router does not stop at all. Until one of them is shown, the top of
+So the router stops in the third pass of every route of this layout, the
+pass that cleared such markers in release 1.3, at the pins of the request
+registers that drive the partitions (``req_pkt_operand[37]_reg/D``,
+``req_cond[9]_reg/SI``), whether or not a new cell lies beside them, and the
+passes after the stop never clear the markers. Why those pins lose their
+access point in that pass is not known. The lead is the request registers'
+neighbourhood in this build's placement (the spare groups and hold buffers
+around them, and the partition edges), which has not been examined. Until one of them is shown, the top of
 release 1.4 cannot be routed clean, and its clean run is still to be made.
