@@ -4,14 +4,15 @@ Releases
 Release 1.4
 -----------
 
-Release 1.4 of Zogno-RVU is built from commit ``a6bad3b`` of the main
-branch. Both levels were built into one empty folder, the partition with
-``make lane`` and the top with ``make top``, whose runs the run record
-"Release 1.4" gives, and each was signed off with ``signoff run
-signoff/LEVEL.toml --record`` and its release bars (``--release``). Every
-own check of ``make own`` passes on the same databases, and ``make views``
-wrote the hand-off views. The run was not one uninterrupted ``make
-signoff``, and no second build was compared with it.
+Release 1.4 of Zogno-RVU is built from commit ``a1a8b96`` of the main
+branch, whose RTL, constraints and flow are those of ``a6bad3b``. One
+uninterrupted ``make signoff SIGNOFF_FLAGS=--record`` on a clean clone of
+``a1a8b96`` rebuilt both levels, signed each off, and ran ``make own`` and
+``make views`` with exit status 0 (run record "Release 1.4: the make signoff
+run"). The release bars were applied to the same databases with ``signoff
+run signoff/LEVEL.toml --release``. A second build gives the same databases,
+GDS and views (``scripts/compare_builds.py``). The commits after it change
+only documents, run records and ``signoff/pending``.
 
 What changed
 ~~~~~~~~~~~~
@@ -41,11 +42,10 @@ Verdicts
    SIGNOFF PASS rvu_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS rvu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The release bars gave ``SIGNOFF PASS`` on the partition (29 checks) and on
-the top (30 checks).
-The top's equivalence check proves every register, spare flops included,
-so its pending row is gone. The project's own row ``hold_buffers`` stands in
-``signoff/pending``.
+The release bars gave ``SIGNOFF PASS`` on the partition (29 checks) and
+on the top (30 checks). The top's equivalence check proves every
+register, spare flops included. The project's own rows ``hold_buffers`` and
+``hold_slack`` stand in ``signoff/pending``.
 
 Release 1.3
 -----------

@@ -334,6 +334,42 @@ placement. Hold, overflow and DRC columns stay empty until routing.
      - 0
      - 0
      - 1,482 hold buffers, 345 spare cells; flat hold +3.3 ps
+   * - :doc:`make_signoff_14`
+     - rvu_lane
+     - GDS, ``make signoff`` of ``a6bad3b``, sign-off PASS (27 checks; no lock beside the clone)
+     - +13.6
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 610 hold buffers, 253 spare cells
+   * - :doc:`make_signoff_14`
+     - rvu_top
+     - GDS, ``make signoff`` of ``a6bad3b``, sign-off FAIL (``equiv``: the pending row of that commit)
+     - +23.1
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 1,482 hold buffers, 345 spare cells; flat hold +3.3 ps
+   * - :doc:`make_signoff_14`
+     - rvu_lane
+     - GDS, ``make signoff`` of ``a1a8b96``, sign-off PASS (28 checks) and release bars PASS (release 1.4)
+     - +13.6
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 610 hold buffers, 253 spare cells
+   * - :doc:`make_signoff_14`
+     - rvu_top
+     - GDS, ``make signoff`` of ``a1a8b96``, sign-off PASS (29 checks) and release bars PASS (release 1.4)
+     - +23.1
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 1,482 hold buffers, 345 spare cells; flat hold +3.3 ps
    * - :doc:`bridge_faults`
      - rvu_top
      - RTL, bench cases of three bridge faults before and after the fix
@@ -365,3 +401,4 @@ placement. Hold, overflow and DRC columns stay empty until routing.
    strict_bench
    bridge_faults
    release_14
+   make_signoff_14

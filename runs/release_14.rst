@@ -209,9 +209,9 @@ again, which gave the verdict above. The release bars on the same databases
      - 271.1, 491.7
      -
 
-The flat hold of +3.3 ps is one path, ``u_lane2/rsp_value[26]_reg`` to
-``u_gather.g_lane[2].value[26]_reg/D``; the next one out of a partition
-holds +36.9 ps. The top's repairs and its sign-off time the responses by the
+The flat hold of +3.3 ps at FF is one path, ``u_lane2/rsp_value[26]_reg``
+to ``u_gather.g_lane[2].value[26]_reg/D``; the next one out of a partition
+holds +15.6 ps at FF. The top's repairs and its sign-off time the responses by the
 partition's views, in which every path holds at least +8.5 ps, so no repair
 saw it (design review row 21). It stands in ``signoff/pending`` as
 ``hold_slack``.
@@ -234,7 +234,6 @@ inputs, 34 on requests into the partitions, 24 at macro inputs and 1 other.
 What was not run
 ----------------
 
-No second build was made, so ``scripts/compare_builds.py`` was not run on
-this release, and no single uninterrupted ``make signoff`` was made of
-``a6bad3b``. The strict build's layout was not made, so its configuration's
+No second build was made here, and no single uninterrupted ``make signoff``;
+the run record "Release 1.4: the make signoff run" gives both. The strict build's layout was not made, so its configuration's
 grid and IR checks have not run.

@@ -13,12 +13,13 @@ times, with 51 SRAM macros.
 ![Routed top level](runs/images/rvu_top_final.png)
 
 Both levels are **signed off**. Release 1.4 (doc/release.rst) is built from
-commit `a6bad3b` (run record runs/release_14.rst) and gives `SIGNOFF PASS`
-on the partition (28 checks) and on the top (29 checks), each with its
-release bars, and every own check of `make own` passes on the same
-databases. The build was made stage by stage into one empty folder, not by
-one uninterrupted `make signoff`, and no second build was made alongside, so
-the rebuild comparison of release 1.3 was not repeated for it.
+commit `a1a8b96`: one uninterrupted `make signoff SIGNOFF_FLAGS=--record` on
+a clean clone of it (run record runs/make_signoff_14.rst) gives `SIGNOFF
+PASS` on the partition (28 checks) and on the top (29 checks), and every own
+check of `make own` passes; the release bars pass on the same databases (29
+and 30 checks). The same run of `a6bad3b`, whose `signoff/pending` still
+listed the top's `equiv` row, fails the top on that row alone. The two runs
+give the same databases, GDS and views (`scripts/compare_builds.py`).
 
 Release 1.4 fixes three faults of the AHB bridge's fabric half (run record
 runs/bridge_faults.rst, design review rows 33 to 35): a table write whose
@@ -44,35 +45,35 @@ applies at this commit, and its bench, coverage and mutants pass
 
 ## Targets and results
 
-Figures come from the build of commit `a6bad3b` (run record
-runs/release_14.rst), and the sign-off figures are those of
+Figures come from the `make signoff` run of commit `a1a8b96` (run record
+runs/make_signoff_14.rst), and the sign-off figures are those of
 `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 1.0 GHz at SS, hold at FF | setup +13.6 ps, hold +9.4 ps (sign-off) | runs/release_14.rst |
-| Core clock, top | 1.0 GHz at SS, hold at FF, both modes | setup +23.1 ps, hold +8.5 ps (sign-off, partitions by their views) | runs/release_14.rst |
-| Top hold, release 1.1 floor | at least +7.0 ps at sign-off, +7.6 ps flat | +8.5 ps at sign-off; **+3.3 ps flat**, on one response path (`signoff/pending`, row `hold_slack`); **not met** | runs/release_14.rst |
-| Clock slew, top | at most 60 ps at TT | 31.8 ps (sign-off) | runs/release_14.rst |
-| Port skew | at most 50 ps | partition 18.1 ps, top 26.2 ps (sign-off, worst corner) | runs/release_14.rst |
-| Flat timing | met at SS and FF in both modes | met: worst setup +13.6 ps and hold +3.3 ps (scripts/flat_timing.sh) | runs/release_14.rst |
-| Partition budgets | the top within every bus's latest and earliest arrival | met at every bus of every partition; the address, the longest request, reaches 716.6 ps against 760 ps (scripts/flat_timing.sh) | runs/release_14.rst |
-| Spare cells | about 2% of each level's standard-cell area | partition 253 cells, 34.5 um2 (1.9%), top 345 cells, 47.0 um2 (2.0%); every spare flop clocked in reset (`make spare-cells`) | runs/release_14.rst |
-| Rebuild | two builds give the same databases, GDS and views | not repeated for release 1.4 (one build); met for release 1.3 | runs/release_13.rst |
-| Hold buffers | at most one for every four flops (350 partition, 690 top) | 610 of 1,401 flops in the partition, 1,482 of 2,755 at the top (`make hold-causes`); **not met** | runs/release_14.rst |
+| Core clock, partition | 1.0 GHz at SS, hold at FF | setup +13.6 ps, hold +9.4 ps (sign-off) | runs/make_signoff_14.rst |
+| Core clock, top | 1.0 GHz at SS, hold at FF, both modes | setup +23.1 ps, hold +8.5 ps (sign-off, partitions by their views) | runs/make_signoff_14.rst |
+| Top hold, release 1.1 floor | at least +7.0 ps at sign-off, +7.6 ps flat | +8.5 ps at sign-off; **+3.3 ps flat**, on one response path (`signoff/pending`, row `hold_slack`); **not met** | runs/make_signoff_14.rst |
+| Clock slew, top | at most 60 ps at TT | 31.8 ps (sign-off) | runs/make_signoff_14.rst |
+| Port skew | at most 50 ps | partition 18.1 ps, top 26.2 ps (sign-off, worst corner) | runs/make_signoff_14.rst |
+| Flat timing | met at SS and FF in both modes | met: worst setup +13.6 ps and hold +3.3 ps (scripts/flat_timing.sh) | runs/make_signoff_14.rst |
+| Partition budgets | the top within every bus's latest and earliest arrival | met at every bus of every partition; the address, the longest request, reaches 716.6 ps against 760 ps (scripts/flat_timing.sh) | runs/make_signoff_14.rst |
+| Spare cells | about 2% of each level's standard-cell area | partition 253 cells, 34.5 um2 (1.9%), top 345 cells, 47.0 um2 (2.0%); every spare flop clocked in reset (`make spare-cells`) | runs/make_signoff_14.rst |
+| Rebuild | two builds give the same databases, GDS and views | met: the runs of `a6bad3b` and `a1a8b96`, and the stage-by-stage build of `a6bad3b` (scripts/compare_builds.py) | runs/make_signoff_14.rst |
+| Hold buffers | at most one for every four flops (350 partition, 690 top) | 610 of 1,401 flops in the partition, 1,482 of 2,755 at the top (`make hold-causes`); **not met** | runs/make_signoff_14.rst |
 | Throughput | 1 packet per cycle | 1.0 (bench `workload`) | runs/signoff.csv |
 | Latency | at most 12 cycles | 10 (bench `workload`) | runs/signoff.csv |
-| SLVT share | at most 32% of cells | 17.8% (final netlists, spare cells left out, scripts/slvt_share.py) | runs/release_14.rst |
-| Flops behind clock gates | at least 90% | 98.0% (final netlists, spare flops left out, scripts/clock_gate_share.py) | runs/release_14.rst |
-| Idle power | at most 15% of full load | 4.8% at SS, 2.7% at TT (final netlists with parasitics, estimate) | runs/release_14.rst |
-| 25% load power | at most 40% of full load | 29.1% at SS, 28.0% at TT (final netlists with parasitics, estimate) | runs/release_14.rst |
-| SRAM enables and clock gates | none in idle, only the addressed resources | memory enables met; activity bench passes 12 of 12 runs | runs/release_14.rst |
-| Static IR drop, sign-off | 0.5% partition, 1.9% top at the workload | partition 0.30%, top 0.87% on the worse rail, fed at the bumps (estimates) | runs/release_14.rst |
-| Static IR drop, own map | 3% at 1.25 times full load | rvu_top VDD 1.06% (share 2.375%), rvu_top VSS 1.90% (share 2.375%), rvu_lane VDD 0.33% (share 0.625%), rvu_lane VSS 0.32% (share 0.625%) (scripts/ir_map.py, estimate) | runs/release_14.rst |
-| Scan | chains shift at 100 MHz | 24 chains of at most 359 flops, spare flops included, every chain shifts (scripts/scan_shift.py); every scan enable pin driven from `scan_en` (scripts/scan_functional.py) | runs/release_14.rst |
+| SLVT share | at most 32% of cells | 17.8% (final netlists, spare cells left out, scripts/slvt_share.py) | runs/make_signoff_14.rst |
+| Flops behind clock gates | at least 90% | 98.0% (final netlists, spare flops left out, scripts/clock_gate_share.py) | runs/make_signoff_14.rst |
+| Idle power | at most 15% of full load | 4.8% at SS, 2.7% at TT (final netlists with parasitics, estimate) | runs/make_signoff_14.rst |
+| 25% load power | at most 40% of full load | 29.1% at SS, 28.0% at TT (final netlists with parasitics, estimate) | runs/make_signoff_14.rst |
+| SRAM enables and clock gates | none in idle, only the addressed resources | memory enables met; activity bench passes 12 of 12 runs | runs/make_signoff_14.rst |
+| Static IR drop, sign-off | 0.5% partition, 1.9% top at the workload | partition 0.30%, top 0.87% on the worse rail, fed at the bumps (estimates) | runs/make_signoff_14.rst |
+| Static IR drop, own map | 3% at 1.25 times full load | rvu_top VDD 1.06% (share 2.375%), rvu_top VSS 1.90% (share 2.375%), rvu_lane VDD 0.33% (share 0.625%), rvu_lane VSS 0.32% (share 0.625%) (scripts/ir_map.py, estimate) | runs/make_signoff_14.rst |
+| Scan | chains shift at 100 MHz | 24 chains of at most 359 flops, spare flops included, every chain shifts (scripts/scan_shift.py); every scan enable pin driven from `scan_en` (scripts/scan_functional.py) | runs/make_signoff_14.rst |
 | Die area | partition 9,466 um2, top 55,726 um2 | 9,465 and 55,726 um2 | runs/signoff.csv |
 | DRC, LVS | clean | clean at both levels (sign-off) | runs/signoff.csv |
-| Equivalence, top | final netlist proved equal to synthesis | every register proved, spare flops included (sign-off `equiv`) | runs/release_14.rst |
+| Equivalence, top | final netlist proved equal to synthesis | every register proved, spare flops included (sign-off `equiv`) | runs/make_signoff_14.rst |
 
 The power ratios and the IR figures rest on the fakeram and fakeregfile
 views, which are typical-only and carry no real power, so they are estimates.
@@ -83,9 +84,10 @@ Closed: the specification (`doc/`), the RTL of both levels, the reference
 model and the testbench, the activity bench, coverage (100% of lines and
 branches at both levels), mutants, the forwarding proof
 (tests/formal/README.rst), the constraints of both modes, and the whole
-sign-off of both levels with their release bars, from the build of
-`a6bad3b`. The bridge faults of the run record "Bridge faults" are fixed, each
-with a bench case. The spare cells of both levels are specified
+sign-off of both levels with their release bars, from one uninterrupted
+`make signoff` of `a1a8b96`, and a second build gives the same databases.
+The bridge faults of the run record "Bridge faults" are fixed, each with a
+bench case. The spare cells of both levels are specified
 (specification, Floorplan, Spare cells) and checked on the final databases
 (`make spare-cells`, which simulates them through reset). Design review rows
 19 and 20 are closed, and the partition takes per-bus budgets that the top's
@@ -95,7 +97,7 @@ floor.
 Open:
 
 * Flat hold at the top: +3.3 ps on `u_lane2/rsp_value[26]_reg` to
-  `u_gather.g_lane[2].value[26]_reg` (the next path +36.9 ps), against
+  `u_gather.g_lane[2].value[26]_reg` at FF (the next path +15.6 ps), against
   release 1.1's floor of +7.6 ps (`signoff/pending`, row `hold_slack`). The
   top's repairs and its sign-off time the responses by the partition's views,
   in which every path holds at least +8.5 ps (design review row 21).
@@ -103,10 +105,6 @@ Open:
   target of 350 and 690 (`signoff/pending`, row `hold_buffers`). The top's
   ingress pins take 590 and the partition's operand and condition pins 132
   (`make hold-causes`).
-* The build of release 1.4 was made stage by stage, with the earlier stages
-  marked current (`make -t`) where only a later stage's script changed, and
-  no second build was compared with it; one uninterrupted `make signoff`
-  and a rebuild comparison remain to be run on it.
 * The top's routed repair now routes the whole level again from its guides
   (about 30 minutes), since the incremental route stopped with DRT-1231 in
   its third pass in three runs; the cause inside the router is not traced
