@@ -632,7 +632,7 @@ bench case that fails on the RTL before the fix and passes after it.
        writes, writes that had waited, clamp pairs and lane-array high
        halves were all overwritten.
      - high
-     - A posted write's request toggle rises two ``hclk`` edges after its
+     - A posted write's request toggle changes two ``hclk`` edges after its
        data is loaded, and only if the assertion synchronizer (kept at two
        flops, row 12) shows that ``hresetn`` was high when the data phase
        ended. The holding register reads full meanwhile.

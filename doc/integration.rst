@@ -26,7 +26,7 @@ the south-west corner (y on the west and east edges, x on the south edge).
 
 .. Generated pin table begins: scripts/integration_tables.py, do not edit by hand.
 
-``rvu_top`` is 325.03 x 171.45 um (``build/rvu_top/final.odb``, 2026-12-27 15:37).
+``rvu_top`` is 325.03 x 171.45 um (``build/rvu_top/final.odb``, 2026-12-27 20:14).
 
 .. list-table::
    :header-rows: 1
@@ -187,7 +187,7 @@ the south-west corner (y on the west and east edges, x on the south edge).
      - 85.452
      - 85.452
 
-``rvu_lane`` is 136.40 x 69.39 um (``build/rvu_lane/final.odb``, 2026-12-27 15:37).
+``rvu_lane`` is 136.40 x 69.39 um (``build/rvu_lane/final.odb``, 2026-12-27 19:05).
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +366,7 @@ it at the corners of sign-off:
 
 .. Generated clock table begins: scripts/integration_tables.py, do not edit by hand.
 
-From ``build/rvu_top/reports/final_timing_func.txt`` (2026-12-27 15:37):
+From ``build/rvu_top/reports/final_timing_func.txt`` (2026-12-27 20:15):
 
 .. list-table::
    :header-rows: 1
@@ -483,7 +483,7 @@ figure. The run on the final netlists and parasitics of the release 1.3 build
 
 .. Generated budget table begins: scripts/integration_tables.py, do not edit by hand.
 
-From ``build/scripts/flat/rvu_top_func_SS.summary`` (2026-12-27 16:01) and ``build/scripts/flat/rvu_top_func_FF.summary`` (2026-12-27 16:02), written by ``scripts/flat_timing.sh``, in ps from each partition's mean clock arrival (the first two rows from the clock pin). Figures of the top that miss their budget are in bold. The partition's own side, marked shown, is judged by its sign-off in the frame of its constraints.
+From ``build/scripts/flat/rvu_top_func_SS.summary`` (2026-12-27 20:51) and ``build/scripts/flat/rvu_top_func_FF.summary`` (2026-12-27 20:52), written by ``scripts/flat_timing.sh``, in ps from each partition's mean clock arrival (the first two rows from the clock pin). Figures of the top that miss their budget are in bold. The partition's own side, marked shown, is judged by its sign-off in the frame of its constraints.
 
 .. list-table::
    :header-rows: 1
@@ -738,15 +738,14 @@ From ``build/scripts/flat/rvu_top_func_SS.summary`` (2026-12-27 16:01) and ``bui
 Every arrival of the top meets its budget, and so does the top's side of
 every response budget. The top's flow holds every request pin of every
 partition to its budget from the tree stage on (``flow/budgets.tcl``,
-specification, Partition boundary), and the translated address, the longest
-request, reaches ``u_lane2/req_addr[6]`` 722.9 ps after the partition's mean
-arrival at SS, 37.1 ps inside its 760 ps. Flat setup into the partitions is
-+146.2 ps (``t3_entry[82]_reg`` to ``u_lane2/p1_addr[6]_reg``), since the
-partition uses little of its share behind the pins. The top's sign-off times
-the partitions by their views and does not judge the budgets, which only the
-flat timing script does (design review, row 26). Shift mode gives the same
-earliest arrivals, and the scan inputs arrive within their 5,400 ps
-(5,323.9 ps at most).
+specification, Partition boundary); the table above gives each bus's worst
+pin. Flat setup into the partitions is +93.1 ps at SS, at the enable of a
+first-stage clock gate (``req_op[13]_reg`` to
+``u_lane3/u_p1_gate.u_icg/ENA``). The top's sign-off times the partitions
+by their views and does not judge the budgets, which only the flat timing
+script does (design review, row 26). Shift mode gives the same earliest
+arrivals, and the scan inputs arrive within their 5,400 ps (5,319.7 ps at
+most).
 
 Resets
 ------
@@ -808,7 +807,7 @@ are fed on their M4 rails through M5 straps at a closer pitch.
 
 .. Generated grid table begins: scripts/integration_tables.py, do not edit by hand.
 
-``rvu_top`` (``build/rvu_top/final.odb``, 2026-12-27 15:37):
+``rvu_top`` (``build/rvu_top/final.odb``, 2026-12-27 20:14):
 
 .. list-table::
    :header-rows: 1
@@ -863,7 +862,7 @@ are fed on their M4 rails through M5 straps at a closer pitch.
      - 45
      - 45
 
-``rvu_lane`` (``build/rvu_lane/final.odb``, 2026-12-27 15:37):
+``rvu_lane`` (``build/rvu_lane/final.odb``, 2026-12-27 19:05):
 
 .. list-table::
    :header-rows: 1
@@ -914,7 +913,7 @@ of any configuration of the top (``signoff/rvu_top.toml`` and
 
 .. Generated bump table begins: scripts/integration_tables.py, do not edit by hand.
 
-From ``build/rvu_top/reports/bumps.txt`` (2026-12-27 12:41) and ``signoff/rvu_top.toml``:
+From ``build/rvu_top/reports/bumps.txt`` (2026-12-27 19:07) and ``signoff/rvu_top.toml``:
 
 .. list-table::
    :header-rows: 1
@@ -1117,7 +1116,7 @@ chain through a partition holds 358 or 359 flops and a chain of the top 348 to 3
 
 .. Generated scan table begins: scripts/integration_tables.py, do not edit by hand.
 
-From ``build/rvu_top/reports/scan_chains.txt`` (2026-12-27 12:43):
+From ``build/rvu_top/reports/scan_chains.txt`` (2026-12-27 19:08):
 
 .. list-table::
    :header-rows: 1
@@ -1271,24 +1270,17 @@ databases in other folders without rebuilding those, run
 Known limits
 ------------
 
-The partition is signed off. One clean run of ``make signoff`` at commit
-``6a8e9fc`` (run record "Release 1.3: spare cells and partition budgets")
-passes the whole sign-off of the partition and its release bars. The top
-passes every check but ``equiv``, which leaves the next state of two spare
-flops undecided, so the top is not signed off. Those flops sit behind the
-gather result gate, which reset keeps closed, so they keep their power-up
-state (run record "Spare flops through reset"). Nothing that the block
-does in functional mode depends on them, since their outputs reach only
-scan inputs, but a sign-off of the top needs a build of the corrected flow,
-which has not yet been signed off. Port
-skew is 17.0 ps at the top, and every partition pin is within its 100 ps
-edge.
+Both levels are signed off. One uninterrupted run of ``make signoff`` at
+commit ``a1a8b96`` (run record "Release 1.4: the make signoff run") gives
+``SIGNOFF PASS`` on the partition and on the top, and every own check
+passes. Port skew is 26.2 ps at the top, and every partition pin is within
+its 100 ps edge.
 
 The top's clock reaches its registers 20 ps (SS) before it reaches the
 partitions' registers (specification, Clock trees). If you time the block
 flat, count the partitions' port budgets from their own mean arrival, as
-their constraints do. Every bus then arrives within its budget, the
-translated address with 37.1 ps to spare at SS (Timing at the ports).
+their constraints do. Every bus then arrives within its budget (Timing at
+the ports).
 
 A posted write to a lane array that meets a fabric reset once it has entered
 the pipeline is performed, as the interface document's Fabric reset rules
@@ -1299,9 +1291,12 @@ posted write may have met it.
 
 Flat timing of the whole design (``scripts/flat_timing.sh`` in the ``make
 own`` run of the same build) meets setup and hold at SS and FF in both
-modes, with +23.0 ps of setup and +9.5 ps of hold at the worst, and the top
-within every partition budget. It counts the port budgets from the mean
-arrival at the top's own registers, as the constraints do.
+modes, with +13.6 ps of setup and +3.3 ps of hold at the worst, and the top
+within every partition budget. That hold, at FF on ``u_lane2/rsp_value[26]_reg``
+to ``u_gather.g_lane[2].value[26]_reg/D`` alone (the next path +15.6 ps),
+misses the project's flat hold floor of +7.6 ps (``signoff/pending``, row
+``hold_slack``). The script counts the port budgets from the mean arrival at
+the top's own registers, as the constraints do.
 
 The segment table (``fakeram_256x128``) and the clamp-count and bank macros
 (``fakeregfile_128x64``) come with one Liberty view, at TT (0.7 V, 25 C),

@@ -151,7 +151,7 @@ two-flop synchronizer (``rvu_sync``): the request and answer toggles of the
 bridge, whose data is held stable while the toggle crosses, and each reset's
 copy in the other domain. The crossings are bounded by a maximum delay of one
 period of the faster clock and are not timed for hold. A posted write's request
-toggle rises two ``hclk`` edges after its data is loaded, once the
+toggle changes two ``hclk`` edges after its data is loaded, once the
 ``hresetn`` synchronizer shows that the write's data phase ended with
 ``hresetn`` high, so that a write cut by the fabric reset never crosses.
 

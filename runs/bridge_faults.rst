@@ -22,7 +22,7 @@ write in its next bubble, before its own copy of the fabric reset arrived.
 
 The fix keeps the two-flop synchronizer of the assertion (design review row
 12). A posted write loads the holding register as before, and its toggle
-rises two edges later, through ``post_pending``, only if
+changes two edges later, through ``post_pending``, only if
 ``hresetn_delayed`` is 1 then. Because ``hresetn`` stays low for at least
 four cycles, that flop is 1 two edges after the data phase only if
 ``hresetn`` was 1 at its end. The holding register reads full (and
